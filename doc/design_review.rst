@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through
+it. Each row gives the failing case as found against the plan, its severity,
+the fix now in :doc:`spec` or :doc:`interface`, and the test or run that
+covers it. Bench runs are named by their ``+case`` plusarg (see
+:doc:`verification`). Rows 14 to 16 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Six-phase interleave with one set of SRAM capture registers: machine
+       B's read replaces A's words before A's current stage and torque use
+       them.
+     - serious
+     - One capture bank per machine for each SRAM, loaded only by that
+       machine's read.
+     - ``two_tables``: six-phase steps of both machines with different
+       tables, against the model.
+   * - 2
+     - Tables read at a step's own start use the angle of step n-1 back to
+       back and of step n when paced, so no untimed model matches both.
+     - serious
+     - A step's tables are read at its acceptance, and acceptance waits
+       until the previous step of that machine has landed its angle.
+     - ``paced_pair`` run back to back and paced at the strobe against one
+       expected stream.
+   * - 3
+     - The predictor of step n+1 was formed with the set committed for
+       step n+1, and a parameter packet straddling a strobe committed half
+       a set.
+     - serious
+     - Everything a step forms uses the set latched at its acceptance, and
+       a strobe commits only packets whose last beat came before it.
+     - ``tables_params``: parameter packets at every position against the
+       strobe and running steps.
+   * - 4
+     - With full-precision coefficients the 32-bit flux held about 512 times
+       full scale and saturated at every rated point.
+     - serious
+     - Binary points derived in the specification (see row 14), with a
+       guard bit, and the lowest base frequency stated.
+     - ``rated``: rated operation at the lowest stated base frequency, and
+       a flux saturation case.
+   * - 5
+     - The angle through the saturating rounder sticks at 0x7FFF_FFFF, and
+       row 127.5 saturates to 127.
+     - serious
+     - The increment is rounded and saturated, then added modulo 2^32; the
+       row is the nearest position modulo 128.
+     - ``revolutions``: several revolutions in both directions.
+   * - 6
+     - Beats of 54 payload bits cannot carry a back-EMF word, and after a
+       reset in mid-packet a data beat can be taken for a header.
+     - serious
+     - Only a header has a nonzero header field, the ingress drops beats
+       until a header, and a shape word takes two masked writes.
+     - ``reset`` (reset in every beat of every packet type), ``malformed``,
+       and the shape load read back through a step in ``tables_params``.
+   * - 7
+     - The reset synchronizer's flops on a scan chain reset every flop in
+       mid-shift.
+     - serious
+     - The synchronized reset is inactive while ``scan_en`` is high.
+     - Scan flush through every chain, in the scan stage (after
+       placement, where the chains are stitched).
+   * - 8
+     - Seven or eight lanes shorten no step, so raising NLANES toward
+       31,000 cells adds logic to reach a size.
+     - serious
+     - NLANES is 6; the planned size is corrected from the first synthesis.
+     - First synthesis cell count, recorded in ``runs/``.
+   * - 9
+     - A held hold register or reset synchronizer latches the hold for
+       good.
+     - minor
+     - Both run on the free clock; every other register is below the root
+       clock gate.
+     - ``workload`` with random hold (the held-run comparison).
+   * - 10
+     - A strobe during hold was counted twice or lost.
+     - minor
+     - The time base freezes the strobe with the engine's latency, and the
+       strobe register is held.
+     - The held-run comparison places holds across strobes.
+   * - 11
+     - An asynchronous reset just after a write edge can change an SRAM
+       address or enable inside its hold window.
+     - minor
+     - SRAM input registers have no reset, ``A_MEN`` is low during reset,
+       and a word written in the last three cycles before reset may be
+       lost.
+     - ``reset`` reloads a table interrupted by reset before using it.
+   * - 12
+     - SRAM input hold (1.05 ns DIN, 0.85 ns ADDR at the slow corner) is
+       more than a register's clock-to-output.
+     - minor
+     - Hold padding on the SRAM inputs in the flow.
+     - Hold at the slow and fast corners after the clock tree.
+   * - 13
+     - The SRAM clock-to-output is 5.24 to 5.34 ns, and each cycle of lane
+       depth costs one to two cycles of latency.
+     - minor
+     - Both corrected in the plan; capture registers beside the pins.
+     - Placed timing of the SRAM read path; ``workload`` latency figure.
+   * - 14
+     - The flux LSB of a quarter voltage LSB gives 4,096 times full scale,
+       not 8,192, so a nine-phase machine at full scale clips at 50 Hz; the
+       true lowest base frequency was 82 Hz. A model with the same formats
+       clips alike.
+     - serious
+     - 12 coefficient fraction bits and a flux LSB of half the voltage LSB:
+       range 8,192 times full scale, lowest base frequency 41.2 Hz.
+     - ``rated`` at 42 Hz and 50 Hz full scale, checked against unclipped
+       arithmetic in the model's own checks.
+   * - 15
+     - Table words prefetched after an angle update are missing after
+       reset and stale after a table load, so identical packet sequences
+       give different currents with different spacing.
+     - serious
+     - No prefetch: each step reads its tables at acceptance, in stream
+       order with table loads.
+     - ``tables_params`` (loads right before and after a voltage packet),
+       ``reset`` (first step after reset), ``paced_pair``.
+   * - 16
+     - The nine-phase zero-sequence component has no inverse inductance,
+       so its current is undefined.
+     - serious
+     - An 18-bit zero-sequence inverse inductance ``g0`` in the parameter
+       packet; zero models an isolated neutral.
+     - Nine-phase cases with zero-sequence voltage and nonzero ``g0``.
+
+Items the review did not reach
+------------------------------
+
+* A level-by-level clock insertion budget. The clock tree stage measures
+  insertion and skew against their limits.
+* Routing tracks in the SRAM channels against the Metal5 straps. Judged at
+  global routing.
+* Egress buffering under long backpressure. Each machine has one result
+  buffer, and its next inverse stage waits for it (:doc:`interface`).
+* The flux state across a change between six and nine phases. The
+  predictors of the unused components are kept (:doc:`spec`).
