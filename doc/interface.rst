@@ -197,8 +197,15 @@ Reset
 -----
 
 ``rst_n`` must stay low for at least two cycles of ``clk``. It clears
-every step in flight and every result not yet sent. ``s_axis_tready`` can
-rise from the third edge after the edge that first samples ``rst_n`` high.
+every step in flight and every result not yet sent. The synchronized reset
+is released one edge after the edge that first samples ``rst_n`` high.
+Strobes count from the edge after that, and ``s_axis_tready`` is low up to
+and including that edge, so the first beat can transfer at the third edge
+after ``rst_n`` is first sampled high.
+
+The reset synchronizer is never held, so a run held at arbitrary cycles
+matches the unheld run only where the hold is low while ``rst_n`` is low
+and for four cycles after.
 The tables keep their contents, except that a word accepted in the last
 three cycles before ``rst_n`` falls may or may not be written.
 
