@@ -99,7 +99,8 @@ one word, ``g_aa``, ``g_ab`` and ``g_bb`` as values 0, 1 and 2. A word for
 SRAM 4 or 5 takes two beats: the first carries shapes 0 to 2 of the word in
 bits 47:0, the second shape 3 in bits 15:0. The row advances by one after
 each word, modulo 128 within the machine's half. Each data beat is written
-as it arrives.
+as it arrives, so a shape word whose second beat never arrives keeps the
+three shapes of its first beat.
 
 Result packets
 ~~~~~~~~~~~~~~

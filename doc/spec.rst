@@ -117,13 +117,13 @@ Accumulator range
 We checked the largest magnitude of every sum against the 44-bit
 accumulator, whose range is 2^43:
 
-* forward VSD: |P << 11| < 2^42, nine products |T v| < 2^12 x 2^17, total
-  below 2^42 + 2^33;
-* current: two products below 2^34 each;
+* forward VSD: |P << 11| at most 2^42, nine products |T v| below
+  2^12 x 2^17, total below 2^42 + 2^33;
+* current: two products of at most 2^34 each;
 * inverse VSD: nine products below 2^29 each;
-* predictor: |psi << 11| < 2^42 plus two products below 2^34;
-* torque: eight products below 2^32 plus |tload << 16| < 2^34;
-* speed: one product below 2^34.
+* predictor: |psi << 11| at most 2^42 plus two products of at most 2^34;
+* torque: eight products of at most 2^32 plus |tload << 16| at most 2^33;
+* speed: one product of at most 2^34.
 
 No sum can leave the accumulator, so the accumulators add without
 saturation, and the flux overflow is caught by the 32-bit narrowing.
@@ -244,8 +244,10 @@ at acceptance, and ``W`` and ``theta`` are the state at acceptance.
 8. Angle: ``theta = (theta + rsat(W, 8, 32)) mod 2^32``, with the new W.
 
 The next step of the machine reads its tables at the row of the new angle.
-The narrowings that can saturate are psi, f, i, x, P, tau, W and w. The
-speed increment ``rsat(kinv tau, 16, 32)`` and the angle increment
+The narrowings that can saturate are psi, i, x, P, tau, W and w at both
+limits, and f at its upper limit only (a 32-bit psi shifted by 14 fits 18
+bits, and only the rounding can carry it past the top). The speed
+increment ``rsat(kinv tau, 16, 32)`` and the angle increment
 ``rsat(W, 8, 32)`` cannot, from the ranges above.
 
 Lane array and schedule

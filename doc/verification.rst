@@ -46,3 +46,358 @@ opcode meaning
        had not fully arrived when reset asserted are dropped
 ff     end of case
 ====== ====================================================================
+
+Reference model
+---------------
+
+The model is a Tcl 8.6 library (``model/mme_model.tcl``, namespace ``mme``).
+It takes the words of an input file in order and collects the result beats
+that the engine must send, with a reset mark for every reset. It keeps no
+time. A step runs to its end when the last beat of its voltage packet is
+read, so results come out in acceptance order, which is also the order in
+which the engine's inverse stages end. Tcl integers have no fixed width, so
+every narrowing is an explicit ``rsat`` and the angle is masked to 32 bits.
+
+The model holds the staged, committed and latched parameter sets of both
+machines, the 5-bit step count, the predictors, speed and angle, and both
+halves of the six SRAMs. The order of the words settles every race. A strobe
+word listed before the last beat of a packet counts before that packet.
+
+We fixed a few points that the interface leaves open:
+
+* Every SRAM word is unknown after power-up. The first beat of a shape word
+  makes that word unknown until its second beat arrives, so a shape load cut
+  by a fault or a reset leaves its last word unknown.
+* The words written by the last beat before a reset are treated as unknown
+  too. This is stricter than the three-cycle rule, because the reset word
+  starts four cycles after that beat.
+* A step that uses an unknown word stops the generator with an error. The
+  cases reload such rows before a step reads them, so no result depends on
+  them.
+* The model starts in the reset state, so the testbench must reset the
+  engine before the first word of a case.
+* Unused payload bits are zero in every case.
+
+Running the model
+~~~~~~~~~~~~~~~~~
+
+``tclsh model/gen_cases.tcl`` writes every case into ``tests/cases/`` and
+prints its size. Given case names, it writes only those. It takes about
+15 s. Random values come from the generator's own 64-bit LCG, seeded again
+for each case, so a rerun writes identical files. The voltages also use the
+C library's sine and cosine, so another platform could in principle round a
+voltage differently.
+
+Where a case has to show a difference, the generator runs the stimulus and
+an alternative on a copy of the model and stops if both give the same
+results. For example, a parameter packet cut by a strobe must give other
+currents than the same packet committed by that strobe, and a table word
+loaded right after a voltage packet must not reach that step but must reach
+the next one.
+
+``tclsh model/check_model.tcl`` runs the self-checks below and exits
+non-zero on any failure. It takes about a minute. With ``-bad-expected`` it
+flips one bit of one expected word, reports that compare as failed and exits
+non-zero.
+
+Cases
+~~~~~
+
+Every case starts with a full table load of both machines (all 128 rows of
+the six SRAMs, with different tables for the two machines), a parameter
+packet for each machine and a strobe. The cases hold 158,582 input lines in
+all.
+
+============= ====== ====== ====================================================
+case          input  steps  contents
+              lines
+============= ====== ====== ====================================================
+workload      10,211  3,200 800 nine-phase and then 800 six-phase steps of each
+                            machine back to back, with voltages that follow the
+                            rotor angle, harmonics and a common part. A strobe
+                            comes every 16 pairs and a parameter packet every
+                            100. A reset joins the two segments, since the
+                            solver changes the phase count only after a reset.
+tables_params  3,614    428 table words loaded right before and right after a
+                            voltage packet of the same machine on every SRAM, a
+                            shape row read back through the torque and the
+                            predictor, and parameter packets with the strobe
+                            before them, inside them, listed right before their
+                            last beat and after a later voltage packet, plus a
+                            strobe inside a voltage packet
+saturation    37,778 16,464 both limits of psi, f, i, x, P, tau, W and w. A
+                            negative resistance makes the flux run away, and W
+                            needs 8,192 steps at the largest speed increment.
+malformed      3,014    281 every malformed packet of the interface, each
+                            followed by good packets, including SRAM 6 and 7
+                            against their aliases and the words that a faulty
+                            table load keeps
+reset          3,690    558 a reset after every beat of VOLT6, VOLT9, PARAM and
+                            both kinds of table load, 2 to 64 cycles long, with
+                            the rest of the packet sent after it. Half of the
+                            resets find two steps in flight, and table words
+                            written before a reset are read back.
+phase_change   4,530  1,000 each machine in turn running 6, 9, 6, 9 and 6
+                            phases while the other runs, where the kept
+                            P[6..8] must show in the currents
+revolutions   22,218 10,034 three electrical turns forward (machine 0) and
+                            backward (machine 1), six-phase, through 0, 2^31
+                            and the row wrap in both directions
+two_tables     3,270    600 six-phase pairs with unrelated random tables, where
+                            swapping the two machines' tables must change the
+                            results, across rows 127, 0 and 1
+rated         63,695 20,539 rated flux at 42 Hz and 50 Hz, then 10 Hz, where
+                            the flux saturates (see below)
+paced_pair     6,562  1,280 640 nine-phase pairs, each after its own strobe,
+                            run back to back and paced at 137 cycles against
+                            the same output file
+============= ====== ====== ====================================================
+
+The saturation case records in its input file which limits were reached.
+The value f is psi shifted by 14 bits, so it can reach -2^17 but never pass
+it, and its lower limit counts when it is reached.
+
+Rated flux
+~~~~~~~~~~
+
+The rated case drives machine 0 at 42 Hz and machine 1 at 50 Hz with
+full-scale balanced nine-phase voltages. Both have res = 0 and kinv = 0, so
+W and the back-EMF stay zero, and small inverse inductances. A full-scale
+vector is first held for 1 / (2 sin(d/2)) steps, where d = 2 pi f x 1 us,
+which puts the flux on its centred orbit, so the sinusoid that follows has no
+offset. The sinusoid then runs from -10 to 80 degrees at 42 Hz and from -10
+to 100 degrees at 50 Hz, which takes the flux through its peak. The case
+stops there, because one period at 42 Hz is 23,810 steps.
+
+The generator integrates the unclipped flux in double arithmetic with the
+exact transform. No flux or predictor may saturate, and the integer flux must
+stay within 2^21 LSB (0.1% of the range) of the unclipped flux.
+
+========= =============== ===================
+frequency peak of range   largest deviation
+========= =============== ===================
+42 Hz     0.9813          340,121 LSB
+50 Hz     0.8243          288,701 LSB
+========= =============== ===================
+
+Machine 0 then drops to 10 Hz near its peak for 1,500 steps, and its flux
+saturates.
+
+Self-checks
+~~~~~~~~~~~
+
+``check_model.tcl`` checks the following:
+
+* round(4096 t) of the power-invariant six- and nine-phase transforms equals
+  both the tables in :doc:`spec`, read from the document, and the tables in
+  the model. The exact transforms are orthonormal.
+* ``rsat`` gives the hand-worked results of 31 values, with ties of both
+  signs and both limits. One value with a wrong expected result must fail.
+* The model run on every ``NAME.in.hex`` gives ``NAME.out.hex`` word for
+  word, and both files start with the generated-file line. One compare
+  against a corrupted copy must fail.
+* Over every case, the largest sum of magnitudes of the terms of each
+  accumulation, which bounds every partial sum in any order, stays within
+  the bounds of the accumulator range in :doc:`spec`. The speed and angle
+  increments never saturate.
+* The saturation case reaches both limits of every narrowing.
+* The rated flux over three periods at 42 Hz (75,218 steps) and at 50 Hz
+  (63,184 steps) never saturates and stays within 2^21 LSB of the unclipped
+  flux. A run at 35 Hz must saturate.
+
+=============== ================= ===================== =================
+accumulation    largest \|sum\|   largest sum of        bound
+                                  \|terms\|
+=============== ================= ===================== =================
+forward         4,398,356,494,019 4,398,788,742,798     2^42 + 2^33
+current         17,704,026,112    17,704,026,112        2^35
+inverse         1,191,313,408     1,498,546,176         9 x 2^29
+predictor       4,415,226,380,288 4,419,521,216,512     2^42 + 2^35
+torque          25,769,213,952    25,769,213,952        2^35 + 2^34
+speed           17,179,738,112    17,179,738,112        2^34
+=============== ================= ===================== =================
+
+Testbench
+---------
+
+The testbench ``tb/mme_tb.sv`` takes the place of the network solver and the
+time base. It reads one case, drives the input file into the engine with the
+timing that the run's plusargs select, and compares every egress beat
+(``tdata`` and ``tlast``) with the output file in order. The last line of a
+run is ``BENCH PASS`` only when every check held and every expected beat
+arrived. Otherwise the bench prints ``BENCH FAIL`` with the reason, and for a
+data mismatch the beat index, the output file word, and the expected and
+received words.
+
+Timing
+~~~~~~
+
+The bench drives its outputs and samples those of the engine at the falling
+edge of ``clk``. The engine's outputs have settled by then, so the bench knows
+what the coming rising edge will transfer. The period is taken from
+``+period_ns``, and ``rst_n`` is held low for the first four cycles.
+
+Like the real solver and time base, the bench registers ``tbase_hold`` with
+the engine's latency, so a hold sampled at edge e freezes edge e+1. At a
+frozen edge the bench changes none of ``s_axis_*``, ``m_axis_tready`` and
+``tbase_step``, and counts no transfer and no strobe. Every cycle count in
+this section is in virtual cycles, which are the edges that are not frozen.
+
+Stimulus
+~~~~~~~~
+
+The input file is run in order:
+
+* A beat stays offered until it is accepted. With ``+gap`` a random number of
+  idle cycles goes before each beat, inside packets as well as between them,
+  and a few beats wait 10 to 150 cycles so that the engine runs empty.
+* With ``+bp``, ``m_axis_tready`` is low on random cycles and now and then for
+  a burst of 20 to 150 cycles, which fills both result buffers and stalls the
+  ingress.
+* A strobe (opcode 10) goes to a random edge after the previous beat was
+  accepted. It is forced onto the edge that accepts the next beat with
+  ``tlast`` high if it has not come by then, and it is sent before a reset or
+  the end of the case. A last beat is held back while two strobes are
+  pending, because they cannot share its edge.
+* A reset (opcode 20) pulls ``rst_n`` low four cycles after the previous beat
+  was accepted, for the given number of cycles. With ``+short_reset=1`` every
+  other reset lasts exactly two cycles. The next beat is offered in the first
+  cycle after ``rst_n`` rises, and the next strobe waits for the third edge
+  after the release (see the reset check below).
+* An idle (opcode 30) offers nothing for its cycles. A drain (opcode 40) waits
+  until every result of the voltage packets accepted since the last reset has
+  arrived.
+
+To know which voltage packets start a step, the bench decodes the accepted
+stream with the rules for malformed packets in :doc:`interface`. At the end
+of a case the number of results since the last reset must equal the number
+of well-formed voltage packets.
+
+Checks
+~~~~~~
+
+=============== ==============================================================
+check           a run fails when
+=============== ==============================================================
+egress data     a beat differs from the next word of the output file, or
+                arrives where the file expects none
+reset marker    (no failure) at a reset, expected packets that had not fully
+                arrived are skipped up to the file's reset marker
+completeness    an expected beat is missing, or a beat arrives in the 300
+                cycles after the last one, with ``m_axis_tready`` high
+stream rule     ``m_axis_tvalid`` falls, or ``tdata`` or ``tlast`` changes,
+                before the waiting beat transfers
+reset           ``s_axis_tready`` or ``m_axis_tvalid`` is high while ``rst_n``
+                is low, or at the edge that first samples ``rst_n`` high or
+                the two edges after it
+hold            an output of the engine changes at a frozen edge
+result header   a result belongs to a machine with no voltage packet in
+                flight, or its type does not match the packet's phase count
+latency         a step takes longer than the latency bound below, in a run
+                without gaps and backpressure
+paced step      in a paced run, a result ends 137 or more cycles after the
+                strobe before its voltage packet
+watchdog        nothing moves for 20,000 cycles, or a pass exceeds its budget
+                (20,000 cycles, 100 for every beat, and twice every idle and
+                reset length of the case)
+=============== ==============================================================
+
+Latency runs from the edge that accepts the first beat of a voltage packet to
+the edge that transfers the last beat of its result. Results are matched to
+voltage packets per machine, in order.
+
+Hold
+~~~~
+
+With ``+hold`` the case runs twice in one simulation. The first pass has no
+hold. The second pass starts with a four-cycle reset and the same stimulus
+seed, and raises ``tbase_hold`` on random cycles in bursts of one to four
+cycles, more often inside a packet and while a strobe is pending. Hold draws
+from its own generator, so the two passes make the same stimulus choices in
+virtual cycles. The second pass must give the same egress words as the first
+pass and as the output file, and every ingress beat, egress beat and strobe
+must land on the same virtual cycle as in the first pass. The run also fails
+if no frozen edge fell inside an ingress packet, inside a step, or on a
+strobe.
+
+Hold stays low while ``rst_n`` is low, for four cycles after the release, and
+while the next event is a reset. The reset synchronizer is never held, so a
+hold there would shift the held pass against the unheld one. For the same
+reason a reset that starts on a frozen edge is stretched by that edge.
+
+Figures
+~~~~~~~
+
+The workload run (``+figures=1``) prints the figures below and fails when one
+is over its bound.
+
+================== ========================================================= =====
+figure             definition                                                bound
+================== ========================================================= =====
+``step9_cycles``   mean cycles between consecutive RESULT9 headers while     48
+                   both machines run nine-phase steps
+``step6_cycles``   the same for RESULT6 and six-phase steps                  24
+``latency_cycles`` worst latency over the run, also checked on every step    58
+================== ========================================================= =====
+
+The step figures are taken over every run of consecutive results of one type
+that holds both machines. The first two headers and the last one of each run
+are skipped, and an even number of spacings is kept so that both machines
+weigh the same. A workload with no such run fails.
+
+Plusargs
+~~~~~~~~
+
+=================== ========================================================== =========
+plusarg             meaning                                                    default
+=================== ========================================================== =========
+``+case=NAME``      case files ``tests/cases/NAME.in.hex`` and ``.out.hex``    workload
+``+seed=N``         seed of the stimulus and hold generators                   1
+``+gap=P``          chance in percent of each idle cycle before a beat         0
+``+bp=P``           chance in percent of a cycle with ``m_axis_tready`` low    0
+``+hold=P``         chance in percent of a cycle starting a hold burst, and a  0
+                    second, held pass
+``+paced=1``        each strobe on the next multiple of 137 cycles, with the   0
+                    beats after it offered at the strobe
+``+figures=1``      prints and bounds the figures                              0
+``+short_reset=1``  every other reset lasts two cycles                         0
+``+period_ns=T``    clock period in ns                                         7.3
+=================== ========================================================== =========
+
+Runs
+~~~~
+
+Sign-off runs the bench once for each line below, with ``+period_ns=7.3``
+added.
+
+========================================================== ======================================
+plusargs                                                   purpose
+========================================================== ======================================
+``+case=workload +figures=1``                              throughput and latency figures
+``+case=workload +hold=20 +gap=5 +bp=5 +seed=3``           held pass against the unheld one
+``+case=tables_params +gap=20 +bp=20 +seed=5``             table and parameter ordering
+``+case=saturation +gap=10 +bp=10 +seed=7``                every saturating narrowing
+``+case=malformed +seed=11``                               malformed packets, back to back, so
+                                                           that latency is checked
+``+case=reset +short_reset=1 +gap=10 +bp=10 +seed=13``     a reset after every beat, two-cycle
+                                                           resets, access right after release
+``+case=phase_change +gap=10 +bp=20 +seed=17``             six to nine phases and back
+``+case=revolutions +gap=5 +bp=5 +seed=19``                angle wrap over several revolutions
+``+case=two_tables +gap=10 +bp=10 +seed=23``               separate tables of the two machines
+``+case=rated +seed=29``                                   rated flux at the lowest base
+                                                           frequency
+``+case=paced_pair +paced=1``                              nine-phase pairs at the strobe,
+                                                           inside the step
+``+case=paced_pair +seed=31``                              the same case back to back
+========================================================== ======================================
+
+The twelve runs take about 10 s of CPU time on the RTL, of which the rated
+case takes about 4 s.
+
+On the current RTL the workload gives ``step9_cycles`` 45.00,
+``step6_cycles`` 22.00 and ``latency_cycles`` 54, and the paced pairs end at
+most 100 cycles after their strobe. Eleven of the twelve runs pass. The
+malformed run fails on its latency check. The engine accepts a VOLT9 header
+of machine 0 that follows a parameter packet without ``tlast``, seven cycles
+after machine 1 started a nine-phase step, then stalls the two data beats for
+six cycles, and the step ends 93 cycles after its header was accepted.
