@@ -37,7 +37,9 @@ Transfers
 A beat transfers at a rising edge of ``clk`` where ``tvalid`` and ``tready``
 are both high and the registered hold is low (see Hold). ``s_axis_tready``
 and ``m_axis_tvalid`` are low while reset is active. Once ``m_axis_tvalid``
-is high it stays high, with the same data, until the beat transfers.
+is high it stays high, with the same data, until the beat transfers, and the
+solver must do the same on the ingress. While a step is in flight the
+ingress takes at most one beat every second cycle (see :doc:`spec`).
 
 Beats and packets
 -----------------
@@ -99,8 +101,9 @@ one word, ``g_aa``, ``g_ab`` and ``g_bb`` as values 0, 1 and 2. A word for
 SRAM 4 or 5 takes two beats: the first carries shapes 0 to 2 of the word in
 bits 47:0, the second shape 3 in bits 15:0. The row advances by one after
 each word, modulo 128 within the machine's half. Each data beat is written
-as it arrives, so a shape word whose second beat never arrives keeps the
-three shapes of its first beat.
+as it arrives. A shape word whose second beat never arrives (the packet
+ends, is cut by a header or by reset) may or may not keep the three shapes
+of its first beat, so the solver must load that word again.
 
 Result packets
 ~~~~~~~~~~~~~~
@@ -108,7 +111,7 @@ Result packets
 A result packet carries the phase currents of one step, beat b holding
 x(3b), x(3b+1), x(3b+2). Its header field holds RESULT6 or RESULT9, the
 machine, and bits 4:0 of the step count at that step's acceptance. Result
-packets leave in the order in which their inverse stages end.
+packets leave in the order in which their voltage packets were accepted.
 
 Malformed packets
 -----------------

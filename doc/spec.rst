@@ -319,8 +319,17 @@ The ingress accepts the header of a voltage packet for machine m only when
 * machine m has no step in flight: its previous step has finished its
   inverse stage, its predictors, its speed and its angle; and
 * the other machine is idle, or both steps are six-phase and the other step
-  has not started its current stage, or the other step has at most as many
-  bus cycles left as the new packet has beats.
+  has not started its current stage, or the other step has at most 5 bus
+  cycles left (7 when the new packet is nine-phase).
+
+While a step is in flight, the ingress first sees each beat on the port and
+takes it one cycle later, because a beat that turns out to be a voltage
+header must not be taken before its step can start. Beats then arrive at
+most every second cycle, and the margins above are two cycles a beat plus
+one. With no step in flight the ingress takes a beat every cycle.
+
+Results leave in acceptance order, because the inverse stage of the younger
+step waits until that of the older step has started.
 
 Latency therefore counts from acceptance. The off-loop work of a step
 (steps 4 to 8) must finish within about 17 cycles of its last subspace
