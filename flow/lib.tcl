@@ -1,0 +1,327 @@
+source flow/setup.tcl
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc database_units {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# KIT
+proc read_layouts {} {
+    global tech_lef cell_lef sram_lef
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+}
+
+proc read_timing_views {} {
+    global cell_lib sram_lib
+    read_liberty $cell_lib(slow)
+    read_liberty $sram_lib(slow)
+}
+
+proc load_stage {database} {
+    global thread_count dont_use
+    set_thread_count $thread_count
+    read_db $database
+    read_timing_views
+    set_dont_use $dont_use
+}
+
+# Every STA message while the SDC is read is fatal, because a warning there
+# is usually an object that no longer matches after an RTL change.
+proc read_constraints {sdc} {
+    tee -variable log -quiet [list read_sdc $sdc]
+    puts -nonewline $log
+    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $log line]} {
+        error "$sdc: $line"
+    }
+}
+
+# Until the chains are stitched, the scan inputs of every scan flop float and
+# show up as unconstrained endpoints. Those are counted, every other line of
+# check_setup is fatal.
+proc check_constraints {report {checks {}}} {
+    tee -file $report -variable log -quiet [list check_setup -verbose {*}$checks]
+    set heading ""
+    set problems {}
+    set floating 0
+    foreach line [split $log \n] {
+        if {[regexp {^Warning: (.*)$} $line -> heading]} continue
+        if {[regexp {^\s+(\S+)$} $line -> item]} {
+            if {[string match "*unconstrained endpoints*" $heading] && [is_floating_scan_pin $item]} {
+                incr floating
+            } else {
+                lappend problems "$heading $item"
+            }
+        } elseif {[string trim $line] ne ""} {
+            lappend problems $line
+        }
+    }
+    set file [open $report a]
+    puts $file "floating scan inputs, not yet stitched: $floating"
+    close $file
+    puts "check_setup: [llength $problems] problems, $floating floating scan inputs"
+    if {[llength $problems]} {
+        puts [join [lrange $problems 0 19] \n]
+        error "check_setup is not clean, see $report"
+    }
+}
+
+proc is_floating_scan_pin {name} {
+    if {![regexp {/(SCD|SCE)$} $name]} {
+        return 0
+    }
+    set pin [sta::find_pin $name]
+    return [expr {$pin ne "NULL" && [$pin net] eq "NULL"}]
+}
+
+# PARASITICS
+# The technology LEF gives the RC of an isolated wire, about half the
+# capacitance that extraction finds in a routed block. The kit's LibreLane
+# configuration carries per-layer values fitted to extraction, so the
+# estimates before routing are read from there.
+proc set_wire_parasitics {} {
+    set config $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl
+    set file [open $config]
+    set text [read $file]
+    close $file
+    set layers [regexp -all -inline -line {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $text]
+    set vias [regexp -all -inline -line {^dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $text]
+    if {[llength $layers] != 5 * 2 * 4 || [llength $vias] == 0} {
+        error "layer RC not found in $config"
+    }
+    foreach {- layer kind value} $layers {
+        dict set rc $layer $kind $value
+    }
+    dict for {layer values} $rc {
+        set_layer_rc -layer $layer -resistance [dict get $values res] -capacitance [dict get $values cap]
+    }
+    foreach {- via value} $vias {
+        if {$via ne "Cont"} {
+            set_layer_rc -via $via -resistance $value
+        }
+    }
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+# OBJECTS
+proc find_srams {} {
+    global sram_cell
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_cell} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    set srams {}
+    foreach name [lsort -dictionary [dict keys $found]] {
+        lappend srams [dict get $found $name]
+    }
+    return $srams
+}
+
+# LEGALITY
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set problems {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "$name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend problems "$name is off the manufacturing grid"
+        }
+        foreach other [lrange $macros [expr {[lsearch -exact $macros $inst] + 1}] end] {
+            set box2 [$other getBBox]
+            if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax]
+                && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+                lappend problems "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $problems]} {
+        error "illegal macros:\n[join $problems \n]"
+    }
+    puts "Macros: [llength $macros] legal"
+}
+
+# Every supply pin of every instance must sit on a supply net, and each
+# supply net must pass check_power_grid. Before placement only the fixed
+# instances can reach the grid.
+proc check_supplies {report {stage placed}} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set file [open $report w]
+    puts $file "unconnected supply pins: [llength $open]"
+    foreach pin [lrange $open 0 99] {
+        puts $file "  $pin"
+    }
+    close $file
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, see $report"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            set options [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+            check_power_grid -net [$net getName] {*}$options -error_file $report.[$net getName]
+        }
+    }
+}
+
+# REPORTS
+proc report_utilization {report} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set file [open $report w]
+    puts $file [format "%-28s %12.1f" "core area (um2)" $core_area]
+    puts $file [format "%-28s %12d" "standard cells" $cells]
+    puts $file [format "%-28s %12.1f" "standard-cell area (um2)" $cell_area]
+    puts $file [format "%-28s %12.1f" "macro area (um2)" $macro_area]
+    puts $file [format "%-28s %12.1f" "utilization (%)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    close $file
+    puts [exec cat $report]
+}
+
+proc report_timing {prefix} {
+    global report_dir
+    report_worst_slack -max > $report_dir/${prefix}_wns.txt
+    report_tns > $report_dir/${prefix}_tns.txt
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+        -fields {slew capacitance fanout} -digits 3 > $report_dir/${prefix}_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $report_dir/${prefix}_electrical.txt
+    report_path_summary $report_dir/${prefix}_worst.txt
+    puts "[exec cat $report_dir/${prefix}_wns.txt] [exec cat $report_dir/${prefix}_tns.txt]"
+}
+
+# One line a path for the worst ten: slack, logic levels without buffers,
+# all cells on the path, start and end.
+proc report_path_summary {report} {
+    set file [open $report w]
+    puts $file [format "%8s %6s %6s  %s" slack levels cells "startpoint -> endpoint"]
+    foreach path [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9] {
+        set levels 0
+        set cells 0
+        foreach point [lrange [get_property $path points] 1 end] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            incr cells
+            if {![string match {sg13g2_buf_*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                incr levels
+            }
+        }
+        puts $file [format "%8.3f %6d %6d  %s -> %s" [get_property $path slack] $levels $cells \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $file
+}
+
+# PINS
+proc expand_pins {names} {
+    set pins {}
+    foreach name $names {
+        if {[regexp {^(\w+)\[(\d+)\.\.(\d+)\]$} $name -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend pins "$bus\[$bit\]"
+            }
+        } else {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+# REGIONS
+# The detailed placer keeps every cell out of a region that it does not
+# belong to. Cells that global placement or repair left in a capture region
+# join it. Cells left in a channel or over an SRAM are moved just west of the
+# stack, since the nearest free rows are otherwise beyond the placer's reach.
+proc settle_region_strays {} {
+    set block [ord::get_db_block]
+    set captures {}
+    foreach region [$block getRegions] {
+        if {[string match capture_* [$region getName]]} {
+            foreach box [$region getBoundaries] {
+                lappend captures [list $region [lindex [$region getGroups] 0] $box]
+            }
+        }
+    }
+    set stack_x1 {}
+    foreach sram [find_srams] {
+        set box [$sram getBBox]
+        lappend stack_x1 [$box xMin]
+        lappend stack_y1 [$box yMin]
+        lappend stack_y2 [$box yMax]
+    }
+    set stack_x1 [tcl::mathfunc::min {*}$stack_x1]
+    set stack_y1 [tcl::mathfunc::min {*}$stack_y1]
+    set stack_y2 [tcl::mathfunc::max {*}$stack_y2]
+    set west [expr {$stack_x1 - [database_units 12.0]}]
+    set adopted 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x >= $west && $y >= $stack_y1 && $y < $stack_y2} {
+            $inst setLocation [expr {$west - [$cell getDX]}] [$cell yMin]
+            incr moved
+            continue
+        }
+        foreach entry $captures {
+            lassign $entry region group box
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "Regions: $adopted cells adopted, $moved moved off the SRAM stack"
+}
