@@ -15,7 +15,13 @@ floorplan_inputs := $(BUILD)/1_synth.v flow/setup.tcl flow/lib.tcl flow/floorpla
 place_inputs := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/lib.tcl flow/place.tcl \
 	flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad clean FORCE
+.PHONY: test synth floorplan place check-floorplan check-floorplan-bad clean FORCE
+
+# TESTS
+# The model's checks, the generated cases against their generator, and the
+# sign-off bench and mutants.
+test:
+	tests/run_all.sh
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

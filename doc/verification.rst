@@ -105,7 +105,7 @@ Cases
 
 Every case starts with a full table load of both machines (all 128 rows of
 the six SRAMs, with different tables for the two machines), a parameter
-packet for each machine and a strobe. The cases hold 158,582 input lines in
+packet for each machine and a strobe. The cases hold 161,745 input lines in
 all.
 
 ============= ====== ====== ====================================================
@@ -132,11 +132,13 @@ malformed      3,014    281 every malformed packet of the interface, each
                             followed by good packets, including SRAM 6 and 7
                             against their aliases and the words that a faulty
                             table load keeps
-reset          3,690    558 a reset after every beat of VOLT6, VOLT9, PARAM and
+reset          6,853  1,122 a reset after every beat of VOLT6, VOLT9, PARAM and
                             both kinds of table load, 2 to 64 cycles long, with
                             the rest of the packet sent after it. Half of the
                             resets find two steps in flight, and table words
-                            written before a reset are read back.
+                            written before a reset are read back. It ends
+                            with 188 lone steps, each cut by a reset 4 to 60
+                            cycles after its last beat.
 phase_change   4,530  1,000 each machine in turn running 6, 9, 6, 9 and 6
                             phases while the other runs, where the kept
                             P[6..8] must show in the currents
@@ -235,7 +237,9 @@ Timing
 The bench drives its outputs and samples those of the engine at the falling
 edge of ``clk``. The engine's outputs have settled by then, so the bench knows
 what the coming rising edge will transfer. The period is taken from
-``+period_ns``, and ``rst_n`` is held low for the first four cycles.
+``+period_ns``. ``rst_n`` is high for the first three cycles and then low
+for four, so that the reset synchronizer sees a falling edge from any start
+state, and nothing is judged before the fall.
 
 Like the real solver and time base, the bench registers ``tbase_hold`` with
 the engine's latency, so a hold sampled at edge e freezes edge e+1. At a
@@ -391,13 +395,158 @@ plusargs                                                   purpose
 ``+case=paced_pair +seed=31``                              the same case back to back
 ========================================================== ======================================
 
-The twelve runs take about 10 s of CPU time on the RTL, of which the rated
-case takes about 4 s.
+The twelve runs take about 14 s of CPU time on the RTL, of which the rated
+case takes about 4 s. Their results and figures are in the run records
+(``runs/``).
 
-On the current RTL the workload gives ``step9_cycles`` 45.00,
-``step6_cycles`` 22.00 and ``latency_cycles`` 54, and the paced pairs end at
-most 100 cycles after their strobe. Eleven of the twelve runs pass. The
-malformed run fails on its latency check. The engine accepts a VOLT9 header
-of machine 0 that follows a parameter packet without ``tlast``, seven cycles
-after machine 1 started a nine-phase step, then stalls the two data beats for
-six cycles, and the step ends 93 cycles after its header was accepted.
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the twelve runs must catch 26 and 14 of them. The draw on the current RTL left
+seven survivors. An earlier draw on a previous version of the solver also gave
+``valid_third_q & last_third`` stuck at 1 in ``predictor_finish[0]``, which
+the current draw does not contain. Mutant numbers move between draws, so the
+table names each survivor by its place.
+
+====================================== ================================ ==========
+survivor                               answer                           now
+====================================== ================================ ==========
+``mme_solver.v:52``, write valid of    reset on every cycle of a lone   caught
+the predictor stuck at 1 (machine 1,   step, in the reset case
+component 2)
+``mme_seq.v:86``, ``voltages_done[0]`` timing only, inside every bound  survives
+stuck at 0 in ``voltages_ready``
+``mme_solver.v:346``, machine bit      no effect at the ports           survives
+stuck at 0 in ``predictor_finish[0]``
+``mme_seq.v:206``, ``older_q`` never   no effect at the ports           survives
+reset
+``mme_ingress.v:163``,                 no effect at the ports           survives
+``input_valid_q`` never reset
+``mme_solver.v:54``, ``high_third``    no effect at the ports           survives
+stuck at 1 in the current enable of
+machine 1, component 7
+``mme_lane.v:86``, ``write_third`` of  no effect at the ports           survives
+lane 3 stuck at 1
+====================================== ================================ ==========
+
+=================== ================= =================
+draw                before            after
+=================== ================= =================
+all modules         26 of 30 caught   26 of 30 caught
+control logic       17 of 20 caught   18 of 20 caught
+bench CPU, 12 runs  13.9 s            14.3 s
+=================== ================= =================
+
+Reset on every cycle of a step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset case now ends with 188 lone steps. Each machine runs one nine-phase
+step followed by a reset 4 to 60 cycles after its last beat, and one
+six-phase step followed by a reset 4 to 40 cycles after it, so that a reset
+falls on every cycle from the forward stage to the last result beat. The
+engine is drained before each step and the wait counts from the last beat, so
+the gaps and the backpressure of the run do not move the reset against the
+step. After the reset the machine that was cut steps first. For every reset
+the generator checks that the results after it would differ if the
+predictors had survived the reset.
+
+The registers of the last predictor stage (machine, index and value) have no
+reset, only the valid bit has. With the mutant, a reset that falls while
+these registers hold component 2 of machine 1 leaves the write enable of that
+flux register on after the release. The register is then loaded with the
+stale predictor in every cycle instead of holding zero, and this load also
+wins over the flux of the forward stage, so the first step of machine 1 after
+the reset returns wrong currents. Only a reset in that one cycle shows the
+fault, which is why the sweep is needed. It fails the reset run at seeds 1, 2,
+5 and 13.
+
+Start from a random state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While we ran the survivors from random start states, the bench failed at
+egress beat 0 on the unchanged RTL for three of the five start states we
+tried. The
+bench held ``rst_n`` low from time zero, so when the synchronizer happened to
+start at zero its output never fell, and in simulation the registers on gated
+clocks (flux, speed and angle) kept their start values. In silicon the reset
+is level sensitive, so this is a bench fault. The bench now holds ``rst_n``
+high for three cycles, then low for four, and judges nothing before the fall.
+All twelve runs then pass from three random start states.
+
+Survivors without effect
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These mutants change internal state only, and we found no input sequence
+that brings the change to a port. The proof in sign-off left each of them
+undecided, so the arguments below rest on reasoning and simulation.
+
+* **Machine bit stuck at 0 in** ``predictor_finish[0]`` (and the earlier
+  valid-and-last variant). Both only set ``predictor_done_q`` of machine 0
+  early, and this is one of three terms of the step end. The predictor unit is
+  never kept waiting, because the current stages of the two machines share the
+  bus, so the second start event comes at least n cycles after the first, in
+  the cycle where the first issue ends. The predictors therefore finish n + 5
+  cycles after the start event. The mechanics start at the same event and need
+  6 or 8 torque products, two cycles to land them, the speed product and four
+  update cycles, so they end at least 3 cycles after the predictors and can
+  only be delayed further by the other machine. The predictor term is
+  therefore never the last to arrive, and setting it early cannot move the
+  step end. In 13,223 steps of nine runs over seven cases it never arrived
+  last.
+* ``older_q`` **never reset**. It is written at every acceptance from the
+  other machine's busy bit. Between a reset and the first acceptance no
+  machine is busy, so no stage is ready, no predictor or torque is requested
+  and nothing reads ``older``. At the first acceptance both designs write the
+  same value.
+* ``input_valid_q`` **never reset**. The reset clears ``ready_q``, so the
+  first edge in reset loads ``input_valid_q`` with 0, and the synchronized
+  reset lasts at least four edges. At the one edge where the mutant can still
+  decode a beat, every register it reaches is held in reset (decode state,
+  sequencer, parameter sets, SRAM read and capture flags), is kept from the
+  SRAM by the reset term of ``A_MEN``, or has no reset and is written again
+  before it is read (voltage registers, parameter stash, SRAM request
+  registers).
+* ``high_third`` **stuck at 1 in the current enable of machine 1, component
+  7**. The register is also loaded with i[1] when lane 1 writes component 1 at
+  broadcast 1. It is read only by nine-phase steps (inverse VSD, predictor and
+  torque at index 7), which load the right i[7] at broadcast 7. The predictor
+  and the torque take index 7 eight cycles after the start event, two cycles
+  after that load, and the inverse stage comes after the current stage.
+  Six-phase steps read components 0 to 5 only.
+* ``write_third`` **of lane 3 stuck at 1**. This flag reaches only the flux
+  and current registers of component 3, because the egress and the start
+  event use lane 0. In a forward stage, flux register 3 is loaded with every
+  partial sum of pass 0. The preload was read one cycle before the first of
+  these loads, and the last one is the right psi[3]. In pass 1 the loads need
+  ``high_third`` low, so there are none. In a current stage, current register
+  3 is loaded at broadcasts 0 to 5. It holds the right i[3] from broadcast 3
+  on, because lane 3 adds only zero products after it, and the first read
+  (predictor or torque at index 3) comes two cycles later.
+
+Timing-only survivor
+~~~~~~~~~~~~~~~~~~~~
+
+With ``voltages_done[0]`` stuck at 0 in ``voltages_ready``, the forward stage
+of machine 0 becomes ready one cycle after its last voltage beat is decoded.
+Results, their order and their headers are unchanged. Most steps of machine 0
+end one cycle later. When the late forward stage then loses the bus to the
+current stage of the older step, a six-phase step ends up to 8 cycles later.
+We placed a step of one machine 0 to 69 idle cycles after a step of the
+other, for every order and pair of phase counts, and ran 3,000 random
+packets with idles, resets and table and parameter loads. No arrangement
+reaches a bound of the specification.
+
+=============================== ======= ====== =====
+figure                          RTL     mutant bound
+=============================== ======= ====== =====
+nine-phase latency, worst       55      56     58
+six-phase latency, worst        43      44     58
+``step9_cycles``                45.00   45.50  48
+``step6_cycles``                22.00   22.00  24
+paced pair, cycles after strobe 99      100    137
+=============================== ======= ====== =====
+
+The mutant stays within the expected range of 45 to 46 cycles for a
+nine-phase pair too, so only an exact cycle count could catch it, and the
+specification states none.

@@ -962,6 +962,7 @@ proc case_reset {} {
         [smooth_tables {36000 64000 80000 50000} 0.22 0.7 11000 {1 5 3 7}] \
         $params0 $params1
     header_note "a reset after every beat of every packet type, the rest of the packet sent after it"
+    header_note "then a reset on every cycle of a lone six- and nine-phase step of each machine"
 
     set lengths {2 2 3 2 5 2 17 2 64 4}
     set count 0
@@ -1021,6 +1022,45 @@ proc case_reset {} {
             }
             eval $traffic
             set m [expr {1 - $m}]
+        }
+    }
+
+    # The wait runs from the last beat of a lone step, so the resets fall on
+    # every cycle of that step whatever the gaps before its beats. The machine
+    # that was cut steps first after the reset, before the other machine's
+    # step can overwrite what the cut step left in the pipelines.
+    foreach m {1 0} {
+        set other [expr {1 - $m}]
+        foreach n {9 6} span {60 40} {
+            for {set wait 4} {$wait <= $span} {incr wait} {
+                set cycles [lindex $lengths [expr {$count % [llength $lengths]}]]
+                incr count
+                note "lone $n-phase step of machine $m, reset of $cycles cycles $wait cycles after its last beat"
+                drain
+                volt $m [follow $m $n]
+                idle $wait
+                set kept {}
+                for {set k 0} {$k < 9} {incr k} {
+                    lappend kept $mme::P($m,$k)
+                }
+                set traffic {
+                    param 0 {*}$params0
+                    param 1 {*}$params1
+                    strobe
+                    volt $m [follow $m $n]
+                    volt $other [follow $other $n]
+                }
+                must_differ "predictors kept over a reset" "
+                    reset_engine $cycles
+                    $traffic
+                " "
+                    reset_engine $cycles
+                    for {set k 0} {\$k < 9} {incr k} {
+                        set mme::P($m,\$k) \[lindex \$kept \$k\]
+                    }
+                    $traffic
+                "
+            }
         }
     }
 

@@ -12,6 +12,7 @@ module mme_tb;
   localparam real STEP6_MAX = 24.0;
   localparam int STEP_PERIOD = 137;
   localparam int RESET_DELAY = 4;
+  localparam int POWER_UP = 3;
   localparam int PASS_RESET = 4;
   localparam int QUIET_CYCLES = 4;
   localparam int TAIL_CYCLES = 300;
@@ -31,7 +32,7 @@ module mme_tb;
 
   // DESIGN
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [63:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
   wire s_axis_tready;
@@ -878,6 +879,13 @@ module mme_tb;
     fork
       forever #(period_ns * 0.5 * 1ns) clk = ~clk;
     join_none
+
+    // In simulation a register on a gated clock is cleared only by an edge
+    // of its reset, so rst_n falls once the synchronizer has filled, from
+    // any start state. Nothing is judged before that.
+    repeat (POWER_UP)
+      @(negedge clk);
+    rst_n = 1'b0;
 
     for (pass = 0; pass < passes; pass++) begin
       if (pass > 0)
