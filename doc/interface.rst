@@ -28,8 +28,8 @@ port               dir   width function
 ``scan_out``       out   8     scan chain outputs
 ================== ===== ===== ===========================================
 
-Every output leaves from a register, and every input is registered at the
-port. The solver's pin order on the west edge is in ``flow/pin_order.tcl``.
+Every output leaves from a register, and every input reaches its first
+register through at most a few gates. The solver's pin order on the west edge is in ``flow/pin_order.tcl``.
 
 Transfers
 ---------

@@ -355,6 +355,40 @@ six-phase step, both machines  20 to 22 24
 With both nine-phase packets offered at the strobe, the second machine's
 results leave about 100 cycles after the strobe, inside the 137-cycle step.
 
+Size
+----
+
+The plan started from about 31,000 standard cells. The first synthesis of
+the full RTL at NLANES = 6 (flat, slow-corner Liberty, Booth multipliers and
+Kogge-Stone adders, commit f6ff52b) gave 37,768 cells, of which 35,927 are
+logic cells without buffers and ties, 4,823 flip-flops and 91 clock gates,
+in 584,767 um2 of standard-cell area. We take 38,000 cells as the planned
+size from here on. The split by unit below is from a hierarchical synthesis
+of the same RTL, by area:
+
+=============== ========== =====
+unit            area (um2) share
+=============== ========== =====
+lanes (6)       205,000    35%
+solver          140,000    24%
+mechanics       73,000     13%
+table           39,000     7%
+broadcast       34,000     6%
+egress          29,000     5%
+ingress         26,000     4%
+parameters      25,000     4%
+sequencer       5,500      1%
+=============== ========== =====
+
+The plan's figure left out three things that the specification needs. The
+predictor unit forms two products a cycle (a second 18x18 multiplier and its
+pipeline), so that the six-phase pair keeps within 24 cycles a step. Each
+machine has its own voltage registers and result buffer (648 flip-flops),
+so a packet can be taken while the other machine's step runs and results
+can wait under backpressure. The solver keeps a 32-bit flux or predictor and
+an 18-bit current for every component of both machines (900 flip-flops).
+Nothing was added to reach a size, and NLANES stays at 6.
+
 Memories
 --------
 

@@ -1,0 +1,191 @@
+Floorplan
+=========
+
+The floorplan follows the data flow. The six SRAMs form one stack on the
+east side of the core, the lane array lies just west of it, and the stream
+ports are on the west edge, so that operands, tables and results move from
+west to east and back along short paths. The time base, reset, scan and
+the clock enter from the north edge, near the middle of the block.
+
+The floorplan script finds every object by query (the SRAM instances by
+their master, the capture flops by the nets on the SRAM outputs) and
+derives every size from the synthesized netlist, so the same script serves
+each RTL release.
+
+Core size
+---------
+
+Utilization counts standard cells and SRAMs over the core. We size the core
+for 53% at an aspect ratio of 1.5:1 (width to height). The standard-cell
+area is the synthesized area less the mapper's buffers, which placement
+rebuilds, and it gets an allowance of 15% for scan, the clock tree and
+repair. The figures below are those of the current RTL, and the script
+writes them to ``reports/floorplan_size.txt`` at every run.
+
+=================================== ====================
+item                                value
+=================================== ====================
+standard-cell area, synthesized     571,529 um2
+with 15% allowance                  657,258 um2
+SRAMs, 6 x 784.48 x 118.78 um       559,083 um2
+core area at 53%                    2,294,984 um2
+core, 1.5:1                         1855.20 x 1236.06 um
+die                                 1875.36 x 1258.74 um
+=================================== ====================
+
+The core width is rounded to whole sites (0.48 um) and the height to whole
+rows (3.78 um). The die adds 10.08 um (21 sites) on each side and 11.34 um
+(3 rows) at the top and bottom for the pins. Should the SRAM stack ever be
+taller than the core less 20 rows, the script raises the core height and
+says so.
+
+Note that scan replacement and the tie cells of the flops without reset
+already take 18% of the synthesized area (673,527 um2 at the floorplan,
+53.8%). After placement and repair the block is at 55.2%, so the allowance
+will be exceeded once the clock tree is built. We expect to raise it to
+about 25% at RTL freeze, which makes the core about 6% larger.
+
+SRAM stack
+----------
+
+The SRAMs are placed as three pairs, flush with the east core edge. In each
+pair the lower SRAM is mirrored (MX) and the upper one upright (R0), so
+that the pins of both, which are all on the macro's bottom edge, face a
+shared horizontal channel. The channels open west toward the lane array.
+
+* A channel is 19 rows high (71.82 um), and its edges sit on row boundaries
+  so that it holds whole rows.
+* A pair is 309.38 um high, and pairs repeat every 82 rows (309.96 um). The
+  backs of adjacent pairs are 0.58 um apart.
+* The stack is 929.30 um high and centred on the core height, which leaves
+  about 150 um of rows above and below it. Its west edge is at
+  x = 1080.80 um.
+* SRAM 0 is the lower SRAM of the southern pair and SRAM 5 the upper SRAM of
+  the northern pair. SRAMs 4 and 5 (the shapes) therefore share the northern
+  channel.
+
+=========== ===== ======================== =====================
+pair        slot  SRAM                     channel (y, um)
+=========== ===== ======================== =====================
+0 (south)   lower 0, MX                    283.50 to 355.32
+0 (south)   upper 1, R0
+1           lower 2, MX                    593.46 to 665.28
+1           upper 3, R0
+2 (north)   lower 4, MX                    903.42 to 975.24
+2 (north)   upper 5, R0
+=========== ===== ======================== =====================
+
+Every SRAM has a halo of 10 um to the west and east and of one row (3.78 um)
+to the north and south, and the rows under the halos are cut. The row along
+the pin edge stays free for pin escape, and the west halo keeps cells off
+the corners of the channel mouths.
+
+Channels and capture regions
+----------------------------
+
+Each channel is a placement region that holds only the cells on its own
+SRAMs' pins: the tie cells of the test inputs and ``A_DLY``, and the enable
+gates. Random logic stays out, so the pins keep their tracks. Inputs that
+are shared by all six SRAMs (address, data, mask and write registers) join
+no region.
+
+The capture flops of a pair sit in a region at the mouth of its channel,
+just west of the stack, 100 um wide and 300 um high, centred on the
+channel. This is a change from the plan, which put them inside the channel,
+and we made it for routing:
+
+* Inside the channel, the two banks of a pair send 216 to 256 outputs west
+  through the mouth on top of the SRAM inputs, and the mouth carries only
+  342 tracks on Metal3 and Metal5 over its 71.82 um. Global routing then
+  overflowed in 14,561 places, mostly on the bank outputs.
+* At the mouth, only DOUT and the SRAM inputs cross it, 190 to 246 nets a
+  pair, and global routing has no overflow.
+* DOUT then runs up to about 800 um along the channel. The capture paths
+  keep 0.91 ns of slack at placement, against the 0.9 ns that the plan
+  expected with the flops beside the pins.
+
+Left free, the placer pulled all 108 capture flops of SRAM 3 into the
+southern channel, and their DOUT nets crossed two SRAMs, which block Metal2
+to Metal4. The regions are found by query: the capture flops are the loads
+of each SRAM's ``A_DOUT`` nets, and the channel cells are the other cells
+on nets of no more than 20 pins that reach only that pair.
+
+The detailed placer keeps every cell out of a region that it does not
+belong to. Before each detailed placement, cells that global placement or
+repair left in a capture region join it, and cells left in a channel or
+over an SRAM are moved just west of the stack.
+
+Pins
+----
+
+The stream pins are on Metal3 on the west edge, in the order of
+``flow/pin_order.tcl``, which also goes to the chip team. The ingress is
+centred on the north half of the edge and the egress on the south half.
+
+========================== ======= ======== ======================================
+pins                       edge    layer    place
+========================== ======= ======== ======================================
+``s_axis_*`` (67)          west    Metal3   y = 1082.76 down to 805.56 um, 4.20 um
+                                            apart, centred on 3/4 of the height
+``m_axis_*`` (67)          west    Metal3   y = 453.18 down to 175.98 um, 4.20 um
+                                            apart, centred on 1/4 of the height
+``clk``                    north   Metal4   x = 937.44 um, the middle of the edge
+``tbase_hold``,            north   Metal4   west of ``clk`` in this order, 4.80 um
+``tbase_step``,                             apart, down to x = 918.24 um
+``scan_en``, ``rst_n``
+``scan_in[i]``,            north   Metal4   x = 70.08 to 853.44 um, chain by
+``scan_out[i]``                             chain, evenly spread
+========================== ======= ======== ======================================
+
+The hold and strobe pins sit beside the clock, so that their port registers
+and the root clock gate are near the root of the tree.
+
+Power grid
+----------
+
+The grid has three levels, and nothing is drawn on TopMetal2, which belongs
+to the chip.
+
+* Metal1 rails, 0.44 um wide, along every row.
+* TopMetal1 vertical straps, 5.0 um wide, alternating VDD and VSS every
+  50.4 um. They are the block's supply pins, and the rails reach them
+  through via stacks at every crossing.
+* Metal5 horizontal straps across each SRAM, 2.0 um wide, alternating VDD
+  and VSS every 10 um. They cross the SRAM's upright Metal4 supply pins
+  (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps above.
+  ``VDD!`` and ``VDDARRAY!`` both go to VDD.
+
+There are no Metal5 straps over the standard cells. They would run parallel
+to the rails and could reach them only through the TopMetal1 straps, and
+pdngen leaves the rails beside such straps unconnected (PDN-0179). Every
+supply pin of every instance is checked to be on its net, and
+``check_power_grid`` must pass on both nets.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5. The tracks on every routing layer are
+0.48 um apart in x and 0.42 um in y, the grid of the kit's cells, in place
+of the LEF pitches.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` holds the placed database and the flow settings to
+the floorplan:
+
+* utilization between 48% and 58% after placement;
+* the three pairs with the lower SRAM MX and the upper R0, a channel of 60
+  to 80 um, and every SRAM flush with the east core edge;
+* a halo on every SRAM, with no row and no cell inside it;
+* every stream pin on Metal3 on the west edge, in its half and in the order
+  of the pin list, the north pins on Metal2 or Metal4, and ``clk`` within
+  10% of the middle of the edge;
+* signal routing on Metal1 to Metal5, supply pins on TopMetal1, and no shape
+  on TopMetal2;
+* eight scan chains once they are stitched. Until then the check says that
+  the chains are not stitched and leaves this item out.
+
+``make check-floorplan-bad`` turns the lowest SRAM upright and moves
+``m_axis_tvalid`` to the north end of the west edge in a copy of the
+database, and succeeds only if the check fails on both.
