@@ -299,11 +299,12 @@ Stage order
 
 A stage (a forward, current or inverse stage of one step) occupies the bus
 for its whole length once started. When stages of both machines are ready,
-the one of the earlier accepted step goes first. A stage is ready when its
-operands are: the forward stage when the voltages are in and the
-predictors formed, the current stage P cycles after the last forward
-broadcast, the inverse stage P cycles after the last flux broadcast and
-with the machine's result buffer free.
+the one of the earlier accepted step goes first. A stage is ready when each
+operand it broadcasts will be formed by its broadcast cycle: the forward
+stage once the voltages are in and the predictors formed, the current and
+inverse stages once the lanes will have rounded each flux or current in
+time. The inverse stage also needs the machine's result buffer free and,
+for the younger step, the older step's inverse stage started.
 
 Nine-phase steps of the two machines run one after the other, with no
 bubble inside a step: the fluxes of pass 1 are ready while pass 2 is still
