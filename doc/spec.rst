@@ -260,15 +260,21 @@ broadcast register to a result that can be broadcast again:
 stage                        cycles
 ============================ ======
 broadcast register           0
-multiplier, first half       1
-multiplier, second half      2
-accumulate                   3
+lane copy of the operand     1
+Booth product, carry-save    2
+and accumulate
+44-bit carry-propagate add   3
 round and saturate           4
-broadcast register again     5
+destination register         5
+broadcast register again     6
 ============================ ======
 
-``P`` is 5. A pass broadcasts all n operands, and each lane accumulates one
-sum.
+``P`` is 6. The broadcast register drives a local copy in every lane, so the
+wire across the lane column has a cycle of its own. The inverse VSD uses the
+coefficients of ``T`` shifted left by 4 and narrows by 16, which gives the
+same result as ``rsat(sum, 12, 18)`` and lets one rounder serve the current
+and inverse stages. A pass broadcasts all n operands, and each lane
+accumulates one sum.
 
 * Forward VSD: pass p gives lane L component k = L + NLANES p. The
   accumulator is preloaded with ``P[k] << 11``.
@@ -340,18 +346,21 @@ the predictors of a machine take n cycles. The mechanical MAC forms one
 product a cycle and keeps an accumulator for each machine, so that the two
 machines' torque and speed products can interleave.
 
-Expected figures at NLANES = 6 and P = 5, counted from the edge that
-accepts the first voltage beat to the edge that transfers the last result
-beat:
+Figures at NLANES = 6 and P = 6, counted from the edge that accepts the
+first voltage beat to the edge that transfers the last result beat, as the
+bench's workload run measures them (see ``runs/``):
 
 ============================== ======== ======
-figure                         expected target
+figure                         measured target
 ============================== ======== ======
-nine-phase latency             55       58
-six-phase latency              about 40 58
-nine-phase step, both machines 45 to 46 48
-six-phase step, both machines  20 to 22 24
+worst latency, any step        57       58
+nine-phase step, both machines 45.0     48
+six-phase step, both machines  19.5     24
 ============================== ======== ======
+
+Every bench run without gaps or backpressure checks the latency of every
+step against 58 cycles. A result beat leaves one edge after the lanes write
+the result buffer.
 
 With both nine-phase packets offered at the strobe, the second machine's
 results leave about 100 cycles after the strobe, inside the 137-cycle step.
@@ -388,7 +397,10 @@ machine has its own voltage registers and result buffer (648 flip-flops),
 so a packet can be taken while the other machine's step runs and results
 can wait under backpressure. The solver keeps a 32-bit flux or predictor and
 an 18-bit current for every component of both machines (900 flip-flops).
-Nothing was added to reach a size, and NLANES stays at 6.
+Nothing was added to reach a size, and NLANES stays at 6. The timing pass
+that followed (``runs/rtl-timing.rst``) pipelined the lanes and the scalar
+MACs and brought the count to 35,620 cells, 5,415 of them flip-flops, in
+594,292 um2.
 
 Memories
 --------

@@ -82,21 +82,25 @@ module mme #(
     wire [1:0]   speed_taken;
     wire [1:0]   current_start;
     wire         slot_valid;
-    wire [1:0]   slot_kind;
     wire         slot_machine;
     wire         slot_pass;
     wire [3:0]   slot_index;
     wire         slot_nine;
+    wire         slot_grant;
+    wire         slot_grant_machine;
+    wire [1:0]   slot_grant_kind;
+    wire         slot_pass_end;
     wire         valid_broadcast;
-    wire         valid_first;
-    wire         valid_second;
-    wire         valid_third;
-    wire [1:0]   kind_second;
-    wire         machine_second;
-    wire         high_second;
-    wire [1:0]   kind_third;
-    wire         machine_third;
-    wire         high_third;
+    wire         valid_local;
+    wire         valid_accumulate;
+    wire         valid_sum;
+    wire         valid_result;
+    wire         machine_local;
+    wire         high_local;
+    wire [1:0]   kind_sum;
+    wire [1:0]   kind_result;
+    wire         machine_result;
+    wire         high_result;
     wire [323:0] voltage_flat;
     wire [575:0] flux_flat;
     wire [323:0] current_flat;
@@ -108,7 +112,7 @@ module mme #(
     wire [35:0]  load_flat;
     wire [9:0]   count_flat;
     wire [63:0]  speed_flat;
-    wire [15:0]  angle_high_flat;
+    wire [13:0]  row_flat;
     wire [1:0]   stage_write;
     wire [71:0]  stage_value;
     wire [1:0]   latch;
@@ -123,11 +127,11 @@ module mme #(
     wire [17:0]  operand;
     wire [18*NLANES-1:0] coefficient_flat;
     wire [NLANES-1:0]    lane_start;
+    wire                 lane_preload;
     wire [NLANES-1:0]    lane_write_flag;
     wire [32*NLANES-1:0] preload_flat;
     wire [NLANES-1:0]    result_write;
-    wire [32*NLANES-1:0] result_flux_flat;
-    wire [18*NLANES-1:0] result_current_flat;
+    wire [32*NLANES-1:0] result_flat;
     wire [18*NLANES-1:0] result_phase_flat;
 
     // INGRESS
@@ -191,7 +195,7 @@ module mme #(
         .write_half(write_half),
         .read_request(read_request),
         .read_machine(read_machine),
-        .angle_high_flat(angle_high_flat),
+        .row_flat(row_flat),
         .inductance_flat(inductance_flat),
         .shape_flat(shape_flat)
     );
@@ -215,21 +219,25 @@ module mme #(
         .accept_ok_nine(accept_ok_nine),
         .inverse_grant(inverse_grant),
         .slot_valid(slot_valid),
-        .slot_kind(slot_kind),
         .slot_machine(slot_machine),
         .slot_pass(slot_pass),
         .slot_index(slot_index),
         .slot_nine(slot_nine),
+        .slot_grant(slot_grant),
+        .slot_grant_machine(slot_grant_machine),
+        .slot_grant_kind(slot_grant_kind),
+        .slot_pass_end(slot_pass_end),
         .valid_broadcast(valid_broadcast),
-        .valid_first(valid_first),
-        .valid_second(valid_second),
-        .valid_third(valid_third),
-        .kind_second(kind_second),
-        .machine_second(machine_second),
-        .high_second(high_second),
-        .kind_third(kind_third),
-        .machine_third(machine_third),
-        .high_third(high_third)
+        .valid_local(valid_local),
+        .valid_accumulate(valid_accumulate),
+        .valid_sum(valid_sum),
+        .valid_result(valid_result),
+        .machine_local(machine_local),
+        .high_local(high_local),
+        .kind_sum(kind_sum),
+        .kind_result(kind_result),
+        .machine_result(machine_result),
+        .high_result(high_result)
     );
 
     // BROADCAST REGISTER
@@ -237,11 +245,14 @@ module mme #(
         .clock(clock),
         .scan_enable(scan_en),
         .slot_valid(slot_valid),
-        .slot_kind(slot_kind),
         .slot_machine(slot_machine),
         .slot_pass(slot_pass),
         .slot_index(slot_index),
         .slot_nine(slot_nine),
+        .slot_grant(slot_grant),
+        .slot_grant_machine(slot_grant_machine),
+        .slot_grant_kind(slot_grant_kind),
+        .slot_pass_end(slot_pass_end),
         .voltage_flat(voltage_flat),
         .flux_flat(flux_flat),
         .current_flat(current_flat),
@@ -250,6 +261,7 @@ module mme #(
         .operand(operand),
         .coefficient_flat(coefficient_flat),
         .start(lane_start),
+        .preload(lane_preload),
         .write(lane_write_flag)
     );
 
@@ -260,19 +272,22 @@ module mme #(
             mme_lane lane_unit (
                 .clock(clock),
                 .scan_enable(scan_en),
-                .enable_first(valid_broadcast),
-                .enable_second(valid_first),
-                .enable_accumulate(valid_second),
+                .enable_local(valid_broadcast),
+                .enable_accumulate(valid_local),
+                .enable_sum(valid_accumulate),
+                .enable_result(valid_sum),
+                .kind_sum(kind_sum),
                 .operand(operand),
                 .coefficient(coefficient_flat[18*lane +: 18]),
                 .start(lane_start[lane]),
                 .write(lane_write_flag[lane]),
+                .preload_start(lane_preload),
                 .preload(preload_flat[32*lane +: 32]),
                 .result_write(result_write[lane]),
-                .result_flux(result_flux_flat[32*lane +: 32]),
-                .result_current(result_current_flat[18*lane +: 18]),
-                .result_phase(result_phase_flat[18*lane +: 18])
+                .result(result_flat[32*lane +: 32])
             );
+
+            assign result_phase_flat[18*lane +: 18] = result_flat[32*lane +: 18];
         end
     endgenerate
 
@@ -281,16 +296,14 @@ module mme #(
         .clock(clock),
         .reset_n(reset_n_sync),
         .scan_enable(scan_en),
-        .lane_flux_flat(result_flux_flat),
-        .lane_current_flat(result_current_flat),
+        .lane_result_flat(result_flat),
         .lane_write(result_write),
-        .kind_second(kind_second),
-        .machine_second(machine_second),
-        .high_second(high_second),
-        .valid_third(valid_third),
-        .kind_third(kind_third),
-        .machine_third(machine_third),
-        .high_third(high_third),
+        .machine_local(machine_local),
+        .high_local(high_local),
+        .valid_result(valid_result),
+        .kind_result(kind_result),
+        .machine_result(machine_result),
+        .high_result(high_result),
         .nine_phase(nine_phase),
         .older(older),
         .resistance_flat(resistance_flat),
@@ -318,7 +331,7 @@ module mme #(
         .load_flat(load_flat),
         .speed_taken(speed_taken),
         .speed_flat(speed_flat),
-        .angle_high_flat(angle_high_flat),
+        .row_flat(row_flat),
         .mechanics_finish(mechanics_finish)
     );
 
@@ -329,10 +342,10 @@ module mme #(
         .scan_enable(scan_en),
         .lane_phase_flat(result_phase_flat),
         .lane_write(result_write[0]),
-        .valid_third(valid_third),
-        .kind_third(kind_third),
-        .machine_third(machine_third),
-        .high_third(high_third),
+        .valid_result(valid_result),
+        .kind_result(kind_result),
+        .machine_result(machine_result),
+        .high_result(high_result),
         .inverse_grant(inverse_grant),
         .nine_phase(nine_phase),
         .count_flat(count_flat),

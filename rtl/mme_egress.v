@@ -5,10 +5,10 @@ module mme_egress (
     input  wire         scan_enable,
     input  wire [107:0] lane_phase_flat,
     input  wire         lane_write,
-    input  wire         valid_third,
-    input  wire [1:0]   kind_third,
-    input  wire         machine_third,
-    input  wire         high_third,
+    input  wire         valid_result,
+    input  wire [1:0]   kind_result,
+    input  wire         machine_result,
+    input  wire         high_result,
     input  wire [1:0]   inverse_grant,
     input  wire [1:0]   nine_phase,
     input  wire [9:0]   count_flat,
@@ -31,27 +31,21 @@ module mme_egress (
 
     wire [1:0]   ready_low;
     wire [1:0]   ready_high;
-    wire [1:0]   writing_low;
-    wire [1:0]   writing_high;
     wire [1:0]   packet_nine;
     wire [9:0]   packet_count;
     wire [215:0] buffer_low_flat;
     wire [107:0] buffer_high_flat;
 
-    // A BEAT CAN LEAVE AT THE EDGE THAT WRITES IT INTO THE BUFFER, TAKEN STRAIGHT FROM THE LANES
+    // A BEAT LEAVES FROM THE BUFFER, AT THE EARLIEST ONE EDGE AFTER THE LANES WRITE IT
     wire        head_nine = packet_nine[head_q];
-    wire        head_writing_low = writing_low[head_q];
-    wire        head_writing_high = writing_high[head_q];
-    wire        beat_ready = (beat_q == 2'd2) ? (ready_high[head_q] | head_writing_high) : (ready_low[head_q] | head_writing_low);
+    wire        beat_ready = (beat_q == 2'd2) ? ready_high[head_q] : ready_low[head_q];
     wire        beat_available = buffer_full[head_q] & beat_ready;
     wire        take = ~out_valid_q | m_axis_tready;
     wire        load = take & beat_available;
     wire        final_beat = beat_q == (head_nine ? 2'd2 : 2'd1);
     wire        finishing = load & final_beat;
-    wire [107:0] head_low_buffer = head_q ? buffer_low_flat[215:108] : buffer_low_flat[107:0];
-    wire [53:0]  head_high_buffer = head_q ? buffer_high_flat[107:54] : buffer_high_flat[53:0];
-    wire [107:0] head_low = head_writing_low ? lane_phase_flat : head_low_buffer;
-    wire [53:0]  head_high = head_writing_high ? lane_phase_flat[53:0] : head_high_buffer;
+    wire [107:0] head_low = head_q ? buffer_low_flat[215:108] : buffer_low_flat[107:0];
+    wire [53:0]  head_high = head_q ? buffer_high_flat[107:54] : buffer_high_flat[53:0];
     wire [4:0]   head_count = head_q ? packet_count[9:5] : packet_count[4:0];
     wire [63:0]  beat_first = {3'b100, head_nine, head_count, head_q, head_low[53:0]};
     wire [63:0]  beat_second = {10'd0, head_low[107:54]};
@@ -65,6 +59,7 @@ module mme_egress (
             localparam [0:0] SELF = machine;
 
             reg         full_q;
+            reg         granted_q;
             reg         ready_low_q;
             reg         ready_high_q;
             reg         nine_q;
@@ -72,9 +67,9 @@ module mme_egress (
             reg [107:0] low_q;
             reg [53:0]  high_q;
 
-            wire inverse_write = valid_third & (kind_third == KIND_INVERSE) & (machine_third == SELF) & lane_write;
-            wire write_low = inverse_write & ~high_third;
-            wire write_high = inverse_write & high_third;
+            wire inverse_write = valid_result & (kind_result == KIND_INVERSE) & (machine_result == SELF) & lane_write;
+            wire write_low = inverse_write & ~high_result;
+            wire write_high = inverse_write & high_result;
             wire done = finishing & (head_q == SELF);
             wire clock_low;
             wire clock_high;
@@ -100,8 +95,18 @@ module mme_egress (
                 end
             end
 
+            // The header fields are taken one cycle after the grant, which comes late
+            // in its cycle. No beat of the packet can leave before the lanes deliver.
+            always @(posedge clock or negedge reset_n) begin
+                if (!reset_n) begin
+                    granted_q <= 1'b0;
+                end else begin
+                    granted_q <= inverse_grant[machine];
+                end
+            end
+
             always @(posedge clock) begin
-                if (inverse_grant[machine]) begin
+                if (granted_q) begin
                     nine_q <= nine_phase[machine];
                     count_q <= count_flat[5*machine +: 5];
                 end
@@ -132,8 +137,6 @@ module mme_egress (
             assign buffer_full[machine] = full_q;
             assign ready_low[machine] = ready_low_q;
             assign ready_high[machine] = ready_high_q;
-            assign writing_low[machine] = write_low;
-            assign writing_high[machine] = write_high;
             assign packet_nine[machine] = nine_q;
             assign packet_count[5*machine +: 5] = count_q;
             assign buffer_low_flat[108*machine +: 108] = low_q;

@@ -45,8 +45,15 @@ module mme_ingress (
     reg        port_voltage_q;
     reg        port_machine_q;
     reg        input_valid_q;
+    // The reserved field of the input register is checked at the port.
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [63:0] input_data_q;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg        input_last_q;
+    reg        input_header_q;
+    reg        input_good_q;
+    reg        input_voltage_q;
+    reg        input_nine_q;
 
     // DECODE STATE
     reg [1:0] packet_kind_q;
@@ -57,17 +64,13 @@ module mme_ingress (
     reg [6:0] table_row_q;
     reg       table_half_q;
 
-    // DECODE OF THE BEAT IN THE INPUT REGISTER
-    wire       header = |input_data_q[63:54];
-    wire [3:0] packet_type = input_data_q[63:60];
-    wire       reserved_zero = input_data_q[59:55] == 5'd0;
+    // DECODE OF THE BEAT IN THE INPUT REGISTER, THE HEADER FLAGS DECODED AT THE PORT
+    wire       header = input_header_q;
+    wire       header_good = input_good_q;
+    wire       voltage_header = input_voltage_q;
     wire       header_machine = input_data_q[54];
-    wire       type_voltage = (packet_type == TYPE_VOLTAGE_SIX) | (packet_type == TYPE_VOLTAGE_NINE);
-    wire       type_parameter = packet_type == TYPE_PARAMETER;
-    wire       type_table = packet_type == TYPE_TABLE;
-    wire       table_select_valid = ~(input_data_q[2] & input_data_q[1]);
-    wire       header_good = header & reserved_zero & ~input_last_q & (type_voltage | type_parameter | (type_table & table_select_valid));
-    wire       voltage_header = header_good & type_voltage;
+    wire       type_parameter = input_data_q[63:60] == TYPE_PARAMETER;
+    wire       type_table = input_data_q[63:60] == TYPE_TABLE;
     wire       in_voltage = packet_kind_q == PACKET_VOLTAGE;
     wire       in_parameter = packet_kind_q == PACKET_PARAMETER;
     wire       in_table = packet_kind_q == PACKET_TABLE;
@@ -111,7 +114,7 @@ module mme_ingress (
             table_half_q <= 1'b0;
         end else if (consume_header) begin
             packet_machine_q <= header_machine;
-            packet_nine_q <= packet_type == TYPE_VOLTAGE_NINE;
+            packet_nine_q <= input_nine_q;
             beat_index_q <= 2'd1;
             table_select_q <= input_data_q[2:0];
             table_row_q <= input_data_q[14:8];
@@ -182,10 +185,21 @@ module mme_ingress (
     assign open_voltage[0] = packet_open_q & port_voltage_q & ~port_machine_q;
     assign open_voltage[1] = packet_open_q & port_voltage_q & port_machine_q;
 
+    // HEADER DECODE OF THE PORT BEAT
+    wire port_type_voltage = (s_axis_tdata[63:60] == TYPE_VOLTAGE_SIX) | (s_axis_tdata[63:60] == TYPE_VOLTAGE_NINE);
+    wire port_type_parameter = s_axis_tdata[63:60] == TYPE_PARAMETER;
+    wire port_type_table = s_axis_tdata[63:60] == TYPE_TABLE;
+    wire port_select_valid = ~(s_axis_tdata[2] & s_axis_tdata[1]);
+    wire port_good = port_header & (s_axis_tdata[59:55] == 5'd0) & ~s_axis_tlast & (port_type_voltage | port_type_parameter | (port_type_table & port_select_valid));
+
     always @(posedge clock) begin
         if (handshake) begin
             input_data_q <= s_axis_tdata;
             input_last_q <= s_axis_tlast;
+            input_header_q <= port_header;
+            input_good_q <= port_good;
+            input_voltage_q <= port_voltage;
+            input_nine_q <= port_nine;
         end
     end
 
@@ -240,7 +254,7 @@ module mme_ingress (
     assign s_axis_tready = ready_q;
     assign accept_start[0] = start_voltage & ~header_machine;
     assign accept_start[1] = start_voltage & header_machine;
-    assign accept_nine = packet_type == TYPE_VOLTAGE_NINE;
+    assign accept_nine = input_nine_q;
     assign accept_abort[0] = abort_voltage[0] | (voltage_fault & ~packet_machine_q);
     assign accept_abort[1] = abort_voltage[1] | (voltage_fault & packet_machine_q);
     assign voltages_done[0] = voltage_complete & ~packet_machine_q;

@@ -17,21 +17,25 @@ module mme_seq (
     output wire [1:0] accept_ok_nine,
     output wire [1:0] inverse_grant,
     output wire       slot_valid,
-    output wire [1:0] slot_kind,
     output wire       slot_machine,
     output wire       slot_pass,
     output wire [3:0] slot_index,
     output wire       slot_nine,
+    output wire       slot_grant,
+    output wire       slot_grant_machine,
+    output wire [1:0] slot_grant_kind,
+    output wire       slot_pass_end,
     output wire       valid_broadcast,
-    output wire       valid_first,
-    output wire       valid_second,
-    output wire       valid_third,
-    output wire [1:0] kind_second,
-    output wire       machine_second,
-    output wire       high_second,
-    output wire [1:0] kind_third,
-    output wire       machine_third,
-    output wire       high_third
+    output wire       valid_local,
+    output wire       valid_accumulate,
+    output wire       valid_sum,
+    output wire       valid_result,
+    output wire       machine_local,
+    output wire       high_local,
+    output wire [1:0] kind_sum,
+    output wire [1:0] kind_result,
+    output wire       machine_result,
+    output wire       high_result
 );
 
     // ENCODINGS
@@ -43,12 +47,29 @@ module mme_seq (
     localparam [1:0] NEXT_INVERSE = 2'd2;
     localparam [1:0] NEXT_NONE = 2'd3;
 
+    // LANE DEPTH AND STAGE WAITS
+    // DEPTH counts the cycles from the broadcast register to a lane result that
+    // can be broadcast again. A stage lets the next one start no earlier than
+    // its own length, nor before every operand of the next stage is written: a
+    // flux DEPTH cycles after the last slot of its pass, a current DEPTH cycles
+    // after the odd slot that ends its subspace. The waits count from the first
+    // slot, and the binding operands are flux 0 of six phases, flux 6 of nine
+    // phases and current 0.
+    localparam       DEPTH = 6;
+    localparam [4:0] FORWARD_WAIT_SIX = 5 + DEPTH;
+    localparam [4:0] FORWARD_WAIT_NINE = (11 + DEPTH > 18) ? (11 + DEPTH) : 18;
+    localparam [4:0] CURRENT_WAIT_SIX = (1 + DEPTH > 6) ? (1 + DEPTH) : 6;
+    localparam [4:0] CURRENT_WAIT_NINE = (1 + DEPTH > 9) ? (1 + DEPTH) : 9;
+
     // SLOT DESCRIPTOR: THE BROADCAST LOADED AT THE NEXT EDGE
     reg       slot_valid_q;
     reg [1:0] slot_kind_q;
     reg       slot_machine_q;
     reg       slot_pass_q;
     reg [3:0] slot_index_q;
+    reg       slot_nine_q;              // phase count of the slot's machine
+    reg       index_last_q;             // last index of a pass
+    reg       slot_last_q;              // last slot of the stage
     reg       older_q;
 
     wire [1:0] ready;
@@ -56,12 +77,7 @@ module mme_seq (
     wire [1:0] busy_next;
     wire [11:0] slots_left_all;
 
-    wire       current_nine = nine_phase[slot_machine_q];
-    wire [3:0] last_index = current_nine ? 4'd8 : 4'd5;
-    wire       index_last = slot_index_q == last_index;
-    wire       pass_last = (slot_kind_q == KIND_CURRENT) | (slot_pass_q == current_nine);
-    wire       slot_last = slot_valid_q & index_last & pass_last;
-    wire       bus_free = ~slot_valid_q | slot_last;
+    wire       bus_free = ~slot_valid_q | slot_last_q;
     wire       grant_valid = bus_free & (|ready);
     wire       grant_machine = ready[older_q] ? older_q : ~older_q;
     wire [1:0] grant_kind = (grant_machine ? next_stage_all[3:2] : next_stage_all[1:0]) + 2'd1;
@@ -91,10 +107,10 @@ module mme_seq (
             wire ready_inverse = busy_q & (next_stage_q == NEXT_INVERSE) & wait_over & ~buffer_full[machine] & ~inverse_blocked;
             wire granted = grant_valid & (grant_machine == SELF);
             wire slot_owned = slot_valid_q & (slot_machine_q == SELF);
-            wire electrical_ending = slot_owned & slot_last & (slot_kind_q == KIND_INVERSE);
+            wire electrical_ending = slot_owned & slot_last_q & (slot_kind_q == KIND_INVERSE);
             wire step_complete = (electrical_done_q | electrical_ending) & (predictor_done_q | predictor_finish[machine]) & (mechanics_done_q | mechanics_finish[machine]);
-            wire [4:0] forward_wait = nine_q ? 5'd18 : 5'd10;
-            wire [4:0] current_wait = nine_q ? 5'd9 : 5'd6;
+            wire [4:0] forward_wait = nine_q ? FORWARD_WAIT_NINE : FORWARD_WAIT_SIX;
+            wire [4:0] current_wait = nine_q ? CURRENT_WAIT_NINE : CURRENT_WAIT_SIX;
 
             always @(posedge clock or negedge reset_n) begin
                 if (!reset_n) begin
@@ -179,6 +195,20 @@ module mme_seq (
     endgenerate
 
     // STAGE ORDER AND SLOT ADVANCE
+    // The end of a pass and of a stage are registered with the slot, so that
+    // the grant starts from flops. A machine's phase count cannot change while
+    // it owns a slot.
+    wire       slot_advance = slot_valid_q & ~slot_last_q;
+    wire       slot_valid_next = grant_valid | slot_advance;
+    wire [1:0] slot_kind_next = grant_valid ? grant_kind : slot_kind_q;
+    wire       slot_machine_next = grant_valid ? grant_machine : slot_machine_q;
+    wire       slot_pass_next = ~grant_valid & (slot_pass_q | index_last_q);
+    wire [3:0] slot_index_next = (grant_valid | index_last_q) ? 4'd0 : (slot_index_q + 4'd1);
+    wire       slot_nine_next = nine_phase[slot_machine_next];
+    wire       index_last_next = slot_index_next == (slot_nine_next ? 4'd8 : 4'd5);
+    wire       pass_last_next = (slot_kind_next == KIND_CURRENT) | (slot_pass_next == slot_nine_next);
+    wire       slot_last_next = slot_valid_next & index_last_next & pass_last_next;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             slot_valid_q <= 1'b0;
@@ -186,19 +216,20 @@ module mme_seq (
             slot_machine_q <= 1'b0;
             slot_pass_q <= 1'b0;
             slot_index_q <= 4'd0;
-        end else if (grant_valid) begin
-            slot_valid_q <= 1'b1;
-            slot_kind_q <= grant_kind;
-            slot_machine_q <= grant_machine;
-            slot_pass_q <= 1'b0;
-            slot_index_q <= 4'd0;
-        end else if (slot_valid_q & ~slot_last & index_last) begin
-            slot_pass_q <= 1'b1;
-            slot_index_q <= 4'd0;
-        end else if (slot_valid_q & ~slot_last) begin
-            slot_index_q <= slot_index_q + 4'd1;
+            slot_nine_q <= 1'b0;
+            index_last_q <= 1'b0;
+            slot_last_q <= 1'b0;
         end else begin
-            slot_valid_q <= 1'b0;
+            slot_valid_q <= slot_valid_next;
+            slot_kind_q <= slot_kind_next;
+            slot_machine_q <= slot_machine_next;
+            slot_nine_q <= slot_nine_next;
+            index_last_q <= index_last_next;
+            slot_last_q <= slot_last_next;
+            if (slot_valid_next) begin
+                slot_pass_q <= slot_pass_next;
+                slot_index_q <= slot_index_next;
+            end
         end
     end
 
@@ -215,70 +246,83 @@ module mme_seq (
 
     // LANE CONTROL PIPELINE
     reg       valid_broadcast_q;
-    reg       valid_first_q;
-    reg       valid_second_q;
-    reg       valid_third_q;
+    reg       valid_local_q;
+    reg       valid_accumulate_q;
+    reg       valid_sum_q;
+    reg       valid_result_q;
     reg [1:0] kind_broadcast_q;
-    reg [1:0] kind_first_q;
-    reg [1:0] kind_second_q;
-    reg [1:0] kind_third_q;
+    reg [1:0] kind_local_q;
+    reg [1:0] kind_accumulate_q;
+    reg [1:0] kind_sum_q;
+    reg [1:0] kind_result_q;
     reg       machine_broadcast_q;
-    reg       machine_first_q;
-    reg       machine_second_q;
-    reg       machine_third_q;
+    reg       machine_local_q;
+    reg       machine_accumulate_q;
+    reg       machine_sum_q;
+    reg       machine_result_q;
     reg       high_broadcast_q;
-    reg       high_first_q;
-    reg       high_second_q;
-    reg       high_third_q;
+    reg       high_local_q;
+    reg       high_accumulate_q;
+    reg       high_sum_q;
+    reg       high_result_q;
 
     wire slot_high = (slot_kind_q == KIND_CURRENT) ? (slot_index_q >= 4'd6) : slot_pass_q;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             valid_broadcast_q <= 1'b0;
-            valid_first_q <= 1'b0;
-            valid_second_q <= 1'b0;
-            valid_third_q <= 1'b0;
+            valid_local_q <= 1'b0;
+            valid_accumulate_q <= 1'b0;
+            valid_sum_q <= 1'b0;
+            valid_result_q <= 1'b0;
         end else begin
             valid_broadcast_q <= slot_valid_q;
-            valid_first_q <= valid_broadcast_q;
-            valid_second_q <= valid_first_q;
-            valid_third_q <= valid_second_q;
+            valid_local_q <= valid_broadcast_q;
+            valid_accumulate_q <= valid_local_q;
+            valid_sum_q <= valid_accumulate_q;
+            valid_result_q <= valid_sum_q;
         end
     end
 
     always @(posedge clock) begin
         kind_broadcast_q <= slot_kind_q;
-        kind_first_q <= kind_broadcast_q;
-        kind_second_q <= kind_first_q;
-        kind_third_q <= kind_second_q;
+        kind_local_q <= kind_broadcast_q;
+        kind_accumulate_q <= kind_local_q;
+        kind_sum_q <= kind_accumulate_q;
+        kind_result_q <= kind_sum_q;
         machine_broadcast_q <= slot_machine_q;
-        machine_first_q <= machine_broadcast_q;
-        machine_second_q <= machine_first_q;
-        machine_third_q <= machine_second_q;
+        machine_local_q <= machine_broadcast_q;
+        machine_accumulate_q <= machine_local_q;
+        machine_sum_q <= machine_accumulate_q;
+        machine_result_q <= machine_sum_q;
         high_broadcast_q <= slot_high;
-        high_first_q <= high_broadcast_q;
-        high_second_q <= high_first_q;
-        high_third_q <= high_second_q;
+        high_local_q <= high_broadcast_q;
+        high_accumulate_q <= high_local_q;
+        high_sum_q <= high_accumulate_q;
+        high_result_q <= high_sum_q;
     end
 
     // OUTPUTS
     assign older = older_q;
     assign slot_valid = slot_valid_q;
-    assign slot_kind = slot_kind_q;
     assign slot_machine = slot_machine_q;
     assign slot_pass = slot_pass_q;
     assign slot_index = slot_index_q;
-    assign slot_nine = current_nine;
+    assign slot_nine = slot_nine_q;
+    assign slot_grant = grant_valid;
+    assign slot_grant_machine = grant_machine;
+    assign slot_grant_kind = grant_kind;
+    assign slot_pass_end = index_last_q;
     assign valid_broadcast = valid_broadcast_q;
-    assign valid_first = valid_first_q;
-    assign valid_second = valid_second_q;
-    assign valid_third = valid_third_q;
-    assign kind_second = kind_second_q;
-    assign machine_second = machine_second_q;
-    assign high_second = high_second_q;
-    assign kind_third = kind_third_q;
-    assign machine_third = machine_third_q;
-    assign high_third = high_third_q;
+    assign valid_local = valid_local_q;
+    assign valid_accumulate = valid_accumulate_q;
+    assign valid_sum = valid_sum_q;
+    assign valid_result = valid_result_q;
+    assign machine_local = machine_local_q;
+    assign high_local = high_local_q;
+    assign kind_sum = kind_sum_q;
+    assign kind_result = kind_result_q;
+    assign machine_result = machine_result_q;
+    assign high_result = high_result_q;
 
 endmodule

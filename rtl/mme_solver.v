@@ -3,16 +3,14 @@ module mme_solver (
     input  wire         clock,
     input  wire         reset_n,
     input  wire         scan_enable,
-    input  wire [191:0] lane_flux_flat,
-    input  wire [107:0] lane_current_flat,
+    input  wire [191:0] lane_result_flat,
     input  wire [5:0]   lane_write,
-    input  wire [1:0]   kind_second,
-    input  wire         machine_second,
-    input  wire         high_second,
-    input  wire         valid_third,
-    input  wire [1:0]   kind_third,
-    input  wire         machine_third,
-    input  wire         high_third,
+    input  wire         machine_local,
+    input  wire         high_local,
+    input  wire         valid_result,
+    input  wire [1:0]   kind_result,
+    input  wire         machine_result,
+    input  wire         high_result,
     input  wire [1:0]   nine_phase,
     input  wire         older,
     input  wire [35:0]  resistance_flat,
@@ -48,10 +46,10 @@ module mme_solver (
                 localparam [3:0] INDEX = component;
                 localparam       ELEMENT = 9 * machine + component;
 
-                wire lane_flux_write = valid_third & (kind_third == KIND_FORWARD) & (machine_third == SELF) & (high_third == HIGH) & lane_write[LANE];
+                wire lane_flux_write = valid_result & (kind_result == KIND_FORWARD) & (machine_result == SELF) & (high_result == HIGH) & lane_write[LANE];
                 wire predictor_write = predictor_write_valid & (predictor_write_machine == SELF) & (predictor_write_index == INDEX);
                 wire flux_enable = lane_flux_write | predictor_write;
-                wire current_enable = valid_third & (kind_third == KIND_CURRENT) & (machine_third == SELF) & (high_third == HIGH) & lane_write[LANE];
+                wire current_enable = valid_result & (kind_result == KIND_CURRENT) & (machine_result == SELF) & (high_result == HIGH) & lane_write[LANE];
                 wire clock_flux;
                 wire clock_current;
 
@@ -76,12 +74,12 @@ module mme_solver (
                     if (!reset_n) begin
                         flux_q <= 32'd0;
                     end else begin
-                        flux_q <= predictor_write ? predictor_value : lane_flux_flat[32*LANE +: 32];
+                        flux_q <= predictor_write ? predictor_value : lane_result_flat[32*LANE +: 32];
                     end
                 end
 
                 always @(posedge clock_current) begin
-                    current_q <= lane_current_flat[18*LANE +: 18];
+                    current_q <= lane_result_flat[32*LANE +: 18];
                 end
 
                 assign flux_flat[32*ELEMENT +: 32] = flux_q;
@@ -91,6 +89,8 @@ module mme_solver (
     endgenerate
 
     // PRELOAD OF THE FORWARD ACCUMULATION: THE PREDICTOR HELD IN THE FLUX REGISTER
+    // A lane adds it only for the first slot of a forward pass, so it needs no
+    // kind gating here.
     genvar lane;
     generate
         for (lane = 0; lane < 6; lane = lane + 1) begin : gen_preload
@@ -98,11 +98,11 @@ module mme_solver (
             localparam LOW_ELEMENT = lane;
             localparam HIGH_ELEMENT = HIGH_VALID ? (lane + 6) : lane;
 
-            wire [31:0] machine0_value = high_second ? flux_flat[32*HIGH_ELEMENT +: 32] : flux_flat[32*LOW_ELEMENT +: 32];
-            wire [31:0] machine1_value = high_second ? flux_flat[32*(HIGH_ELEMENT+9) +: 32] : flux_flat[32*(LOW_ELEMENT+9) +: 32];
-            wire [31:0] selected = machine_second ? machine1_value : machine0_value;
+            wire [31:0] machine0_value = high_local ? flux_flat[32*HIGH_ELEMENT +: 32] : flux_flat[32*LOW_ELEMENT +: 32];
+            wire [31:0] machine1_value = high_local ? flux_flat[32*(HIGH_ELEMENT+9) +: 32] : flux_flat[32*(LOW_ELEMENT+9) +: 32];
+            wire [31:0] selected = machine_local ? machine1_value : machine0_value;
 
-            assign preload_flat[32*lane +: 32] = (kind_second == KIND_FORWARD) ? selected : 32'd0;
+            assign preload_flat[32*lane +: 32] = selected;
         end
     endgenerate
 
@@ -114,8 +114,8 @@ module mme_solver (
     reg        issue_machine_q;
     reg  [3:0] issue_index_q;
 
-    assign start_event[0] = valid_third & (kind_third == KIND_CURRENT) & ~machine_third & ~high_third & lane_write[0];
-    assign start_event[1] = valid_third & (kind_third == KIND_CURRENT) & machine_third & ~high_third & lane_write[0];
+    assign start_event[0] = valid_result & (kind_result == KIND_CURRENT) & ~machine_result & ~high_result & lane_write[0];
+    assign start_event[1] = valid_result & (kind_result == KIND_CURRENT) & machine_result & ~high_result & lane_write[0];
     assign request = pending_q | start_event;
 
     wire issue_nine = nine_phase[issue_machine_q];
@@ -245,66 +245,95 @@ module mme_solver (
         last_issue <= issue_last;
     end
 
-    // STAGE 1: PARTIAL PRODUCTS OF THE RESISTIVE DROP AND THE BACK-EMF
+    // STAGE 1: 18x6 PARTIAL PRODUCTS OF THE RESISTIVE DROP AND THE BACK-EMF
     wire signed [17:0] resistance_signed = operand_resistance;
     wire signed [17:0] speed_signed = operand_speed;
     wire        [17:0] shape_extended = {{2{operand_shape[15]}}, operand_shape};
-    wire signed [9:0]  current_low = {1'b0, operand_current[8:0]};
-    wire signed [8:0]  current_high = operand_current[17:9];
-    wire signed [9:0]  shape_low = {1'b0, shape_extended[8:0]};
-    wire signed [8:0]  shape_high = shape_extended[17:9];
-    // The product of 18 and 10 bits fits 27 bits: its top bit repeats the sign.
+    wire signed [6:0]  current_low = {1'b0, operand_current[5:0]};
+    wire signed [6:0]  current_middle = {1'b0, operand_current[11:6]};
+    wire signed [5:0]  current_high = operand_current[17:12];
+    wire signed [6:0]  shape_low = {1'b0, shape_extended[5:0]};
+    wire signed [6:0]  shape_middle = {1'b0, shape_extended[11:6]};
+    wire signed [5:0]  shape_high = shape_extended[17:12];
+    // A product of 18 and 7 bits with an unsigned slice fits 24 bits: its top bit repeats the sign.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [27:0] drop_low_full = resistance_signed * current_low;
+    wire signed [24:0] drop_low_full = resistance_signed * current_low;
+    wire signed [24:0] drop_middle_full = resistance_signed * current_middle;
+    wire signed [24:0] emf_low_full = speed_signed * shape_low;
+    wire signed [24:0] emf_middle_full = speed_signed * shape_middle;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [26:0] drop_high_full = resistance_signed * current_high;
-    // The product of 18 and 10 bits fits 27 bits: its top bit repeats the sign.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [27:0] emf_low_full = speed_signed * shape_low;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [26:0] emf_high_full = speed_signed * shape_high;
+    wire signed [23:0] drop_high_full = resistance_signed * current_high;
+    wire signed [23:0] emf_high_full = speed_signed * shape_high;
 
-    reg [26:0] drop_low;
-    reg [26:0] drop_high;
-    reg [26:0] emf_low;
-    reg [26:0] emf_high;
+    reg [23:0] drop_low;
+    reg [23:0] drop_middle;
+    reg [23:0] drop_high;
+    reg [23:0] emf_low;
+    reg [23:0] emf_middle;
+    reg [23:0] emf_high;
     reg        machine_first;
     reg [3:0]  index_first;
     reg        last_first;
 
     always @(posedge clock_first) begin
-        drop_low <= drop_low_full[26:0];
+        drop_low <= drop_low_full[23:0];
+        drop_middle <= drop_middle_full[23:0];
         drop_high <= drop_high_full;
-        emf_low <= emf_low_full[26:0];
+        emf_low <= emf_low_full[23:0];
+        emf_middle <= emf_middle_full[23:0];
         emf_high <= emf_high_full;
         machine_first <= machine_issue;
         index_first <= index_issue;
         last_first <= last_issue;
     end
 
-    // STAGE 2: FULL PRODUCTS AND THE FLUX OF THE COMPONENT
+    // STAGE 2: FLUX LESS DROP AND BACK-EMF IN CARRY-SAVE FORM
+    // Each partial product is subtracted as its inversion plus one, and the six
+    // ones form a constant row. The flux row comes through its select mux and
+    // enters at the second level.
     wire [287:0] first_fluxes = machine_first ? flux_flat[575:288] : flux_flat[287:0];
-    wire [35:0] drop_sum = {{9{drop_low[26]}}, drop_low} + {drop_high, 9'd0};
-    wire [35:0] emf_sum = {{9{emf_low[26]}}, emf_low} + {emf_high, 9'd0};
+    wire [31:0]  flux_first = first_fluxes[32*index_first +: 32];
+    wire [43:0]  flux_row = {flux_first[31], flux_first, 11'd0};
+    wire [43:0]  drop_low_row = ~{{20{drop_low[23]}}, drop_low};
+    wire [43:0]  drop_middle_row = ~{{14{drop_middle[23]}}, drop_middle, 6'd0};
+    wire [43:0]  drop_high_row = ~{{8{drop_high[23]}}, drop_high, 12'd0};
+    wire [43:0]  emf_low_row = ~{{20{emf_low[23]}}, emf_low};
+    wire [43:0]  emf_middle_row = ~{{14{emf_middle[23]}}, emf_middle, 6'd0};
+    wire [43:0]  emf_high_row = ~{{8{emf_high[23]}}, emf_high, 12'd0};
+    wire [43:0]  ones_row = 44'd6;
 
-    reg [35:0] drop_product;
-    reg [35:0] emf_product;
-    reg [31:0] flux_selected;
+    wire [43:0] sum_a1 = drop_low_row ^ drop_middle_row ^ drop_high_row;
+    wire [43:0] carry_a1 = {(drop_low_row[42:0] & drop_middle_row[42:0]) | (drop_low_row[42:0] & drop_high_row[42:0]) | (drop_middle_row[42:0] & drop_high_row[42:0]), 1'b0};
+    wire [43:0] sum_b1 = emf_low_row ^ emf_middle_row ^ emf_high_row;
+    wire [43:0] carry_b1 = {(emf_low_row[42:0] & emf_middle_row[42:0]) | (emf_low_row[42:0] & emf_high_row[42:0]) | (emf_middle_row[42:0] & emf_high_row[42:0]), 1'b0};
+
+    wire [43:0] sum_a2 = sum_a1 ^ carry_a1 ^ sum_b1;
+    wire [43:0] carry_a2 = {(sum_a1[42:0] & carry_a1[42:0]) | (sum_a1[42:0] & sum_b1[42:0]) | (carry_a1[42:0] & sum_b1[42:0]), 1'b0};
+    wire [43:0] sum_b2 = carry_b1 ^ ones_row ^ flux_row;
+    wire [43:0] carry_b2 = {(carry_b1[42:0] & ones_row[42:0]) | (carry_b1[42:0] & flux_row[42:0]) | (ones_row[42:0] & flux_row[42:0]), 1'b0};
+
+    wire [43:0] sum_3 = sum_a2 ^ carry_a2 ^ sum_b2;
+    wire [43:0] carry_3 = {(sum_a2[42:0] & carry_a2[42:0]) | (sum_a2[42:0] & sum_b2[42:0]) | (carry_a2[42:0] & sum_b2[42:0]), 1'b0};
+
+    wire [43:0] sum_4 = sum_3 ^ carry_3 ^ carry_b2;
+    wire [43:0] carry_4 = {(sum_3[42:0] & carry_3[42:0]) | (sum_3[42:0] & carry_b2[42:0]) | (carry_3[42:0] & carry_b2[42:0]), 1'b0};
+
+    reg [43:0] predictor_sum_q;
+    reg [43:0] predictor_carry_q;
     reg        machine_second_q;
     reg [3:0]  index_second;
     reg        last_second;
 
     always @(posedge clock_second) begin
-        drop_product <= drop_sum;
-        emf_product <= emf_sum;
-        flux_selected <= first_fluxes[32*index_first +: 32];
+        predictor_sum_q <= sum_4;
+        predictor_carry_q <= carry_4;
         machine_second_q <= machine_first;
         index_second <= index_first;
         last_second <= last_first;
     end
 
-    // STAGE 3: FLUX LESS DROP AND BACK-EMF
-    wire [43:0] predictor_sum = {flux_selected[31], flux_selected, 11'd0} - {{8{drop_product[35]}}, drop_product} - {{8{emf_product[35]}}, emf_product};
+    // STAGE 3: CARRY-PROPAGATE ADD OF THE PREDICTOR SUM
+    wire [43:0] predictor_sum = predictor_sum_q + predictor_carry_q;
 
     reg [43:0] predictor_accumulator;
     reg        machine_third_q;

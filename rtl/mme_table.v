@@ -12,14 +12,13 @@ module mme_table (
     input  wire         write_half,
     input  wire         read_request,
     input  wire         read_machine,
-    input  wire [15:0]  angle_high_flat,
+    input  wire [13:0]  row_flat,
     output wire [431:0] inductance_flat,
     output wire [255:0] shape_flat
 );
 
     // REQUEST DECODE
-    wire [7:0]  angle_high = read_machine ? angle_high_flat[15:8] : angle_high_flat[7:0];
-    wire [6:0]  angle_row = angle_high[7:1] + {6'd0, angle_high[0]};
+    wire [6:0]  angle_row = read_machine ? row_flat[13:7] : row_flat[6:0];
     wire [7:0]  address_next = write_request ? {write_machine, write_row} : {read_machine, angle_row};
     wire        shape_word = write_select[2];
     wire [63:0] data_next = shape_word ? {write_payload[15:0], write_payload[47:0]} : {10'd0, write_payload[53:0]};

@@ -121,13 +121,17 @@ module mme_vsd_coef (
     endfunction
 
     // ONE TABLE LOOK-UP PER LANE
+    // The inverse coefficients carry 16 fraction bits, like the inverse
+    // inductance, so that the current and inverse sums share one narrowing.
     genvar lane;
     generate
         for (lane = 0; lane < 6; lane = lane + 1) begin : gen_lane
-            wire [3:0] lane_component = pass ? (lane + 6) : lane;
-            wire [3:0] row = inverse ? index : lane_component;
-            wire [3:0] column = inverse ? lane_component : index;
-            assign coefficient_flat[18*lane +: 18] = coefficient_value(nine, row, column);
+            wire [3:0]  lane_component = pass ? (lane + 6) : lane;
+            wire [3:0]  row = inverse ? index : lane_component;
+            wire [3:0]  column = inverse ? lane_component : index;
+            wire [17:0] value = coefficient_value(nine, row, column);
+
+            assign coefficient_flat[18*lane +: 18] = inverse ? {value[13:0], 4'd0} : value;
         end
     endgenerate
 
