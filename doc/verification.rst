@@ -105,7 +105,7 @@ Cases
 
 Every case starts with a full table load of both machines (all 128 rows of
 the six SRAMs, with different tables for the two machines), a parameter
-packet for each machine and a strobe. The cases hold 161,745 input lines in
+packet for each machine and a strobe. The cases hold 162,680 input lines in
 all.
 
 ============= ====== ====== ====================================================
@@ -125,9 +125,11 @@ tables_params  3,614    428 table words loaded right before and right after a
                             before them, inside them, listed right before their
                             last beat and after a later voltage packet, plus a
                             strobe inside a voltage packet
-saturation    37,778 16,464 both limits of psi, f, i, x, P, tau, W and w. A
+saturation    38,713 16,544 both limits of psi, f, i, x, P, tau, W and w. A
                             negative resistance makes the flux run away, and W
                             needs 8,192 steps at the largest speed increment.
+                            It ends with row-dependent small inverse
+                            inductances while W stays at its limits.
 malformed      3,014    281 every malformed packet of the interface, each
                             followed by good packets, including SRAM 6 and 7
                             against their aliases and the words that a faulty
@@ -403,40 +405,51 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the twelve runs must catch 26 and 14 of them. The draw on the current RTL left
-seven survivors. An earlier draw on a previous version of the solver also gave
-``valid_third_q & last_third`` stuck at 1 in ``predictor_finish[0]``, which
-the current draw does not contain. Mutant numbers move between draws, so the
-table names each survivor by its place.
+the twelve runs must catch 26 and 14 of them. Mutant numbers move between
+draws and RTL versions, so survivors are named by their place. On the RTL
+before the timing pass (commit f6ff52b) the draw left seven survivors; one
+was answered by the reset sweep below. On the RTL after it (commit f9e2d17)
+the draw left four, and one of those was answered by the row-dependent
+tables at the end of the saturation case. The last run, on that RTL with the
+current cases, catches 28 of 30 and 19 of 20.
 
 ====================================== ================================ ==========
 survivor                               answer                           now
 ====================================== ================================ ==========
-``mme_solver.v:52``, write valid of    reset on every cycle of a lone   caught
-the predictor stuck at 1 (machine 1,   step, in the reset case
+``mme_solver.v``, write valid of the   reset on every cycle of a lone   caught
+predictor stuck at 1 (machine 1,       step, in the reset case
 component 2)
-``mme_seq.v:86``, ``voltages_done[0]`` timing only, inside every bound  survives
-stuck at 0 in ``voltages_ready``
-``mme_solver.v:346``, machine bit      no effect at the ports           survives
-stuck at 0 in ``predictor_finish[0]``
-``mme_seq.v:206``, ``older_q`` never   no effect at the ports           survives
+``mme_round_sat.v``, the saturated     small, row-dependent inverse     caught
+value of W inverted in machine 0's     inductances while W stays at its
+speed rounder                          limits, in the saturation case
+``mme_seq.v``, ``voltages_done[0]``    timing only, inside every bound  survived
+stuck at 0 in ``voltages_ready``                                        on f6ff52b
+(f6ff52b)
+``mme_solver.v``, machine bit stuck    no effect at the ports           survives
+at 0 in ``predictor_finish[0]``
+``mme_seq.v``, ``older_q`` never       no effect at the ports           survives
 reset
-``mme_ingress.v:163``,                 no effect at the ports           survives
-``input_valid_q`` never reset
-``mme_solver.v:54``, ``high_third``    no effect at the ports           survives
-stuck at 1 in the current enable of
-machine 1, component 7
-``mme_lane.v:86``, ``write_third`` of  no effect at the ports           survives
-lane 3 stuck at 1
+``mme_seq.v``, ``slot_machine_q``      no effect at the ports           survives
+never reset
+``mme_ingress.v``, ``input_valid_q``   no effect at the ports           survived
+never reset (f6ff52b)                                                   on f6ff52b
+``mme_solver.v``, ``high_third``       no effect at the ports           survived
+stuck at 1 in the current enable of                                     on f6ff52b
+machine 1, component 7 (f6ff52b)
+``mme_lane.v``, ``write_third`` of     no effect at the ports           survived
+lane 3 stuck at 1 (f6ff52b)                                             on f6ff52b
 ====================================== ================================ ==========
 
-=================== ================= =================
-draw                before            after
-=================== ================= =================
-all modules         26 of 30 caught   26 of 30 caught
-control logic       17 of 20 caught   18 of 20 caught
-bench CPU, 12 runs  13.9 s            14.3 s
-=================== ================= =================
+The saturated speed shows at the ports only through the angle, because the
+saturation case pins every flux at its limit and so the currents no longer
+depend on the predictors. The case now ends with 40 steps on inverse
+inductances that are small enough to keep the currents off their limits and
+change from row to row, so a wrong W moves the table row and changes the
+currents. ``slot_machine_q`` is read only while ``slot_valid_q`` is set, and
+``slot_valid_q`` is reset, so its first read follows a grant that writes
+it. This and the other "no effect" rows rest on reading the RTL and on
+simulation from random start states, not on a proof, because sign-off's
+proof left them undecided.
 
 Reset on every cycle of a step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -786,6 +786,28 @@ proc case_saturation {} {
         volt 1 $drive1
     }
 
+    # With every flux pinned at its limit, W shows at the ports only through
+    # the angle. Small inverse inductances that change from row to row keep
+    # the currents off their limits, so a wrong saturated W moves the rows
+    # and changes the currents.
+    note "row-dependent small inverse inductance while W stays at its limits"
+    foreach m {0 1} {
+        set words {}
+        for {set r 0} {$r < 128} {incr r} {
+            lappend words [list [expr {64 * $r + 256}] [expr {16 * ($r % 9)}] [expr {64 * (127 - $r) + 256}]]
+        }
+        set tables $::tables($m)
+        foreach s {0 1 2} {
+            table $m $s 0 $words
+            lset tables $s $words
+        }
+        set ::tables($m) $tables
+    }
+    for {set p 0} {$p < 40} {incr p} {
+        volt 0 [lrange $drive0 0 5]
+        volt 1 [lrange $drive1 0 5]
+    }
+
     lassign [saturation_report] hit missing
     if {$missing ne {}} {
         error "saturation: not saturated at [join $missing {, }]"
