@@ -15,7 +15,7 @@ floorplan_inputs := $(BUILD)/1_synth.v flow/setup.tcl flow/lib.tcl flow/floorpla
 place_inputs := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/lib.tcl flow/place.tcl \
 	flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: test synth floorplan place check-floorplan check-floorplan-bad clean FORCE
+.PHONY: test picture synth floorplan place check-floorplan check-floorplan-bad clean FORCE
 
 # TESTS
 # The model's checks, the generated cases against their generator, and the
@@ -80,6 +80,12 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	@grep -q "FAIL .*egress pins.*m_axis_tvalid" $(ALTERED)/check.log
 	@grep "^FAIL" $(ALTERED)/check.log
 	@echo "check-floorplan-bad: the altered floorplan was rejected"
+
+# PICTURE
+# The layout picture of the placed block for the README, drawn offscreen.
+picture: $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s runs/place.png
 
 clean:
 	rm -rf $(BUILD) $(ALTERED)

@@ -34,7 +34,7 @@ Closed:
   the held-run comparison, resets in every beat, malformed packets,
   saturation and several revolutions;
 * throughput and latency targets, measured by the bench;
-* mutants (27 of 30 and 19 of 20 caught);
+* mutants (28 of 30 and 19 of 20 caught, with the cases of commit 5e022c8);
 * the constraints of both modes, held by `signoff run --early` on the placed
   database (lock, sdc, constrained and exceptions pass in both modes);
 * the floorplan and placement targets, held by `make check-floorplan`.
