@@ -19,18 +19,18 @@ Utilization counts standard cells and SRAMs over the core. We size the core
 for 53% at an aspect ratio of 1.5:1 (width to height). The standard-cell
 area is the synthesized area less the mapper's buffers, which placement
 rebuilds, and it gets an allowance of 15% for scan, the clock tree and
-repair. The figures below are those of the current RTL, and the script
+repair. The figures below are those of the RTL of commit f9e2d17, and the script
 writes them to ``reports/floorplan_size.txt`` at every run.
 
 =================================== ====================
 item                                value
 =================================== ====================
-standard-cell area, synthesized     571,529 um2
-with 15% allowance                  657,258 um2
+standard-cell area, synthesized     583,903 um2
+with 15% allowance                  671,488 um2
 SRAMs, 6 x 784.48 x 118.78 um       559,083 um2
-core area at 53%                    2,294,984 um2
-core, 1.5:1                         1855.20 x 1236.06 um
-die                                 1875.36 x 1258.74 um
+core area at 53%                    2,321,833 um2
+core, 1.5:1                         1866.24 x 1243.62 um
+die                                 1886.40 x 1266.30 um
 =================================== ====================
 
 The core width is rounded to whole sites (0.48 um) and the height to whole
@@ -40,10 +40,11 @@ taller than the core less 20 rows, the script raises the core height and
 says so.
 
 Note that scan replacement and the tie cells of the flops without reset
-already take 18% of the synthesized area (673,527 um2 at the floorplan,
-53.8%). After placement and repair the block is at 55.2%, so the allowance
-will be exceeded once the clock tree is built. We expect to raise it to
-about 25% at RTL freeze, which makes the core about 6% larger.
+take more than the allowance: the block is at 54.2% at the floorplan
+(698,653 um2 of standard cells) and at 56.0% after placement and repair
+(739,499 um2), both on commit f9e2d17. The allowance will be exceeded
+further once the clock tree is built. We expect to raise it to about 25% at
+RTL freeze, which makes the core about 6% larger.
 
 SRAM stack
 ----------
