@@ -15,36 +15,38 @@ each RTL release.
 Core size
 ---------
 
-Utilization counts standard cells and SRAMs over the core. We size the core
-for 53% at an aspect ratio of 1.5:1 (width to height). The standard-cell
-area is the synthesized area less the mapper's buffers, which placement
-rebuilds, and it gets an allowance of 15% for scan, the clock tree and
-repair. The figures below are those of the RTL of commit f9e2d17, and the script
-writes them to ``reports/floorplan_size.txt`` at every run.
+Utilization counts standard cells and SRAMs over the core. The
+specification starts the block at 53% with a rectangular outline of about
+1.5:1 (width to height), fixed at RTL freeze. The outline is derived from
+the cell area at the floorplan of the frozen RTL (commit f9e2d17), after
+scan replacement and the tie cells, because those are the cells that
+placement starts from.
 
 =================================== ====================
 item                                value
 =================================== ====================
-standard-cell area, synthesized     583,903 um2
-with 15% allowance                  671,488 um2
+standard cells at the floorplan     698,653 um2
 SRAMs, 6 x 784.48 x 118.78 um       559,083 um2
-core area at 53%                    2,321,833 um2
-core, 1.5:1                         1866.24 x 1243.62 um
-die                                 1886.40 x 1266.30 um
+core area at 53%                    2,373,087 um2
+core, 1.5:1                         1886.88 x 1258.74 um
+die                                 1907.04 x 1281.42 um
 =================================== ====================
 
-The core width is rounded to whole sites (0.48 um) and the height to whole
-rows (3.78 um). The die adds 10.08 um (21 sites) on each side and 11.34 um
-(3 rows) at the top and bottom for the pins. Should the SRAM stack ever be
-taller than the core less 20 rows, the script raises the core height and
-says so.
+The width is rounded to whole sites (3,931 of 0.48 um) and the height to
+whole rows (333 of 3.78 um), which gives 2,375,091 um2 and 53.0% at the
+floorplan. The die adds 10.08 um (21 sites) on each side and 11.34 um (3
+rows) at the top and bottom for the pins. ``flow/floorplan.tcl`` sets the
+outline, writes the figures to ``reports/floorplan_size.txt``, and stops if
+the starting utilization of a later netlist moves more than two points from
+53%. Should the SRAM stack ever be taller than the core less 20 rows, the
+script raises the core height and says so.
 
-Note that scan replacement and the tie cells of the flops without reset
-take more than the allowance: the block is at 54.2% at the floorplan
-(698,653 um2 of standard cells) and at 56.0% after placement and repair
-(739,499 um2), both on commit f9e2d17. The allowance will be exceeded
-further once the clock tree is built. We expect to raise it to about 25% at
-RTL freeze, which makes the core about 6% larger.
+Before the freeze, the core was sized from the synthesized area with an
+allowance of 15% (1866.24 x 1243.62 um). Scan replacement and the tie
+cells of the flops without reset took more than that, and the block stood
+at 54.2% at the floorplan. The routed block is at about 61%, since the
+clock tree, the SRAM pin buffers and repair add about 20% to the cell
+area.
 
 SRAM stack
 ----------
@@ -56,11 +58,13 @@ shared horizontal channel. The channels open west toward the lane array.
 
 * A channel is 19 rows high (71.82 um), and its edges sit on row boundaries
   so that it holds whole rows.
-* A pair is 309.38 um high, and pairs repeat every 82 rows (309.96 um). The
-  backs of adjacent pairs are 0.58 um apart.
-* The stack is 929.30 um high and centred on the core height, which leaves
-  about 150 um of rows above and below it. Its west edge is at
-  x = 1080.80 um.
+* A pair is 309.38 um high, and pairs repeat every 83 rows (313.74 um). The
+  backs of adjacent pairs are 4.36 um apart, because the kit wants 1.8 um of
+  p-well between the n-wells of two SRAMs (NW.b1). At 82 rows they were
+  0.58 um apart, and sign-off's DRC found 2,848 violations
+  (``runs/first-pass.rst``).
+* The stack is 936.86 um high and centred on the core height, which leaves
+  160.94 um of rows above and below it. Its west edge is at x = 1112.48 um.
 * SRAM 0 is the lower SRAM of the southern pair and SRAM 5 the upper SRAM of
   the northern pair. SRAMs 4 and 5 (the shapes) therefore share the northern
   channel.
@@ -68,11 +72,11 @@ shared horizontal channel. The channels open west toward the lane array.
 =========== ===== ======================== =====================
 pair        slot  SRAM                     channel (y, um)
 =========== ===== ======================== =====================
-0 (south)   lower 0, MX                    283.50 to 355.32
+0 (south)   lower 0, MX                    291.06 to 362.88
 0 (south)   upper 1, R0
-1           lower 2, MX                    593.46 to 665.28
+1           lower 2, MX                    604.80 to 676.62
 1           upper 3, R0
-2 (north)   lower 4, MX                    903.42 to 975.24
+2 (north)   lower 4, MX                    918.54 to 990.36
 2 (north)   upper 5, R0
 =========== ===== ======================== =====================
 

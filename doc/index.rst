@@ -7,6 +7,7 @@ Machine-model engine
    spec
    interface
    floorplan
+   implementation
    integration
    verification
    design_review

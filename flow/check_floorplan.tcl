@@ -21,8 +21,7 @@ proc verdict {ok item {detail ""}} {
 
 # UTILIZATION
 # Standard cells and SRAMs over the core, after scan replacement and repair
-# but before the clock tree. The floorplan aims at 53% with the allowance
-# for the tree included.
+# but before the clock tree. The frozen outline starts the block at 53%.
 set utilization_band {48.0 58.0}
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0

@@ -32,16 +32,15 @@ foreach inst [$block getInsts] {
 }
 set sram_area [expr {6 * $sram_width * $sram_height}]
 
-# Scan, the clock tree and repair are expected to add about 15% to the cell
-# area. Utilization counts the SRAMs.
-set cell_allowance 1.15
+# The outline is fixed at RTL freeze. It gives 53% at the floorplan for the
+# frozen netlist's cells after scan replacement (698,653 um2) and the six
+# SRAMs, at 1.5:1. Utilization counts the SRAMs.
 set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area * $cell_allowance + $sram_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width 1886.88
+set core_height 1258.74
+set core_area [expr {$core_width * $core_height}]
 
 # SRAM stack: three pairs facing a channel of 19 rows, lower SRAM mirrored so
 # that its pins face up. Each channel edge sits on a row boundary so that the
@@ -50,7 +49,11 @@ set channel_rows 19
 set channel [expr {$channel_rows * $row_height}]
 set halo_x 10.0
 set halo_y $row_height
-set pair_rows [expr {int(ceil((2 * $sram_height + $channel) / $row_height))}]
+# Back-to-back SRAMs of neighbouring pairs must leave the kit's 1.8 um
+# between their wells (NW.b1), which pairs packed to whole rows missed by
+# 1.2 um.
+set well_gap 1.8
+set pair_rows [expr {int(ceil((2 * $sram_height + $channel + $well_gap) / $row_height))}]
 set stack_height [expr {2 * $pair_rows * $row_height + 2 * $sram_height + $channel}]
 set minimum_height [expr {$stack_height + 2 * $halo_y + 20 * $row_height}]
 if {$core_height < $minimum_height} {
@@ -69,10 +72,9 @@ set die_height [expr {$core_uy + $margin_y}]
 
 set file [open $report_dir/floorplan_size.txt w]
 puts $file [format "%-34s %10.1f" "standard-cell area (um2)" $cell_area]
-puts $file [format "%-34s %10.2f" "cell allowance" $cell_allowance]
 puts $file [format "%-34s %10.1f" "SRAM area (um2)" $sram_area]
 puts $file [format "%-34s %10.2f" "utilization target" $utilization]
-puts $file [format "%-34s %10.1f" "core area needed (um2)" $core_area]
+puts $file [format "%-34s %10.1f" "core area (um2)" $core_area]
 puts $file [format "%-34s %10.2f x %.2f" "core (um)" $core_width $core_height]
 puts $file [format "%-34s %10.2f x %.2f" "die (um)" $die_width $die_height]
 puts $file [format "%-34s %10.2f" "SRAM stack height (um)" $stack_height]
@@ -284,5 +286,14 @@ source flow/pdn.tcl
 check_constraints $report_dir/floorplan_check_setup.txt
 check_supplies $report_dir/floorplan_supplies.txt floorplan
 report_utilization $report_dir/floorplan_utilization.txt
+
+# A netlist that moves the starting utilization by more than two points
+# from 53% needs the outline derived again.
+set starting [expr {[lindex [regexp -inline -line {^utilization \(%\)\s+(\S+)} \
+    [exec cat $report_dir/floorplan_utilization.txt]] 1] / 100.0}]
+if {abs($starting - $utilization) > 0.02} {
+    error [format "starting utilization %.1f%% is more than two points from %.0f%%" \
+        [expr {100 * $starting}] [expr {100 * $utilization}]]
+}
 
 write_db $build_dir/2_floorplan.odb

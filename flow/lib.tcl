@@ -325,3 +325,107 @@ proc settle_region_strays {} {
     }
     puts "Regions: $adopted cells adopted, $moved moved off the SRAM stack"
 }
+
+# CORNERS
+# The slow views come from setup.tcl. The fast corner is the kit's 1.32 V,
+# -40 C library, whose SRAM view is characterized at -55 C.
+proc corner_views {corner} {
+    global kit cell_lib sram_lib sram_cell
+    switch $corner {
+        slow {
+            return [list $cell_lib(slow) $sram_lib(slow)]
+        }
+        typical {
+            return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $kit/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
+        }
+        fast {
+            return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+        }
+    }
+    error "unknown corner $corner"
+}
+
+proc load_corners {database corners} {
+    global thread_count dont_use
+    set_thread_count $thread_count
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach view [corner_views $corner] {
+            read_liberty -corner $corner $view
+        }
+    }
+    read_db $database
+    set_dont_use $dont_use
+}
+
+proc report_corner_timing {report corners} {
+    set file [open $report w]
+    puts $file [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set values {}
+        foreach min_max {max min} {
+            lappend values [expr {1e9 * [sta::worst_slack_scene $scene $min_max]}]
+            lappend values [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $min_max]}]
+        }
+        puts $file [format "%-8s %10.3f %12.2f %10.3f %12.2f" $corner {*}$values]
+    }
+    close $file
+    puts [exec cat $report]
+}
+
+# ROUTED PARASITICS
+# The kit has one set of pattern rules, nominal only. Sign-off takes its
+# capacitance times 1.12 for the slow corner and 0.88 for the fast one, so
+# each corner's SPEF is written with the same factor.
+proc extract_routed_parasitics {prefix corners} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    foreach corner $corners {
+        set factor [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+        adjust_rc -cc_factor $factor -gndc_factor $factor -res_factor 1.0
+        write_spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# CHANNEL CELLS
+# Cells that repair leaves in an SRAM channel join the channel's region, so
+# that the detailed placer keeps them beside the SRAM pins that they serve
+# instead of moving them off the stack. A buffer put right at an SRAM pin
+# lies in the halo row, so the test reaches 8 um past the region's edges.
+# Clock-tree buffers never join, since their wires would cross the SRAMs.
+proc adopt_channel_cells {} {
+    set block [ord::get_db_block]
+    set margin [database_units 8.0]
+    set channels {}
+    foreach region [$block getRegions] {
+        if {[string match channel_* [$region getName]]} {
+            foreach box [$region getBoundaries] {
+                lappend channels [list $region [lindex [$region getGroups] 0] $box]
+            }
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach entry $channels {
+            lassign $entry region group box
+            if {$x >= [$box xMin] && $x < [$box xMax]
+                && $y >= [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+                $region addInst $inst
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "Channels: $adopted cells adopted"
+}

@@ -20,7 +20,8 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # PLACE AND ROUTE
-set thread_count 8
+# THREADS in the environment overrides the pinned count on a shared machine.
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set site CoreSite
 set signal_layers Metal1-Metal5
 set supply_pin_layer TopMetal1

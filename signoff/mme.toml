@@ -34,3 +34,31 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# The specification gives the scan ports no budget, so the project's own
+# budgets below are held: a quarter of the period in each mode, as in the
+# mode's SDC.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.825]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.825]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[61]", "m_axis_tdata[62]"]
+reason = "the egress sends only RESULT6 (8) and RESULT9 (9) in type bits 63:60, so bits 62 and 61 are always zero"

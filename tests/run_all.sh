@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the model's checks, the case freshness check and the sign-off bench and mutants, and counts them.
+# Runs the model's checks, the case freshness check, the four-state reset run and the sign-off bench, coverage and mutants, and counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -32,11 +32,13 @@ cases_fresh() {
 }
 
 signoff_function() {
-    signoff run signoff/mme.toml --only lock,design,bench,mutants -j "${TEST_CORES:-8}" --out build/signoff/test
+    signoff run signoff/mme.toml --only lock,design,bench,coverage,mutants -j "${TEST_CORES:-8}" --out build/signoff/test
 }
 
 run_check model tclsh model/check_model.tcl
 run_check cases cases_fresh
+run_check reset_x tests/reset_x/run.sh build/reset_x
+run_check reset_x_bad tests/reset_x/bad.sh build/reset_x/bad
 run_check signoff signoff_function
 grep -E "^(PASS|FAIL|SIGNOFF)|figures:|note: survivor" "$log_dir/signoff.log" || true
 

@@ -1,0 +1,412 @@
+source flow/lib.tcl
+file mkdir $report_dir
+set corners {slow fast}
+load_corners $build_dir/4_scan.odb $corners
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# ROOT GATE
+set clock_net [[$block findBTerm clk] getNet]
+set root_gate NULL
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set root_gate [$iterm getInst]
+    }
+}
+if {$root_gate eq "NULL"} {
+    error "no clock gate on the clk net"
+}
+set root_net [[$root_gate findITerm GCLK] getNet]
+
+# SRAM CLOCKS
+# The tree builder gives macros a tree of their own, balanced against the
+# registers only at its root. The SRAM clock pins are therefore taken off
+# the root gate's net for the build and joined to leaves of the register
+# tree afterwards.
+set srams [find_srams]
+foreach sram $srams {
+    set pin [$sram findITerm A_CLK]
+    if {[$pin getNet] ne $root_net} {
+        error "[$sram getName]/A_CLK is not on the root gate's net [$root_net getName]"
+    }
+    $pin disconnect
+}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
+# take at most 8 sinks. Branches are buffered every 200 um, because 100 um
+# took insertion at the slow corner to 2.77 ns, over its limit of 2.7 ns.
+set tree_start [clock seconds]
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 200 -repair_clock_nets
+
+# CLOCK FANOUT
+# Below a few unit clock gates the tree builder put all sixteen leaf
+# buffers on the first buffer, which breaks the fanout limit of 8. Such a
+# net is split by x into groups of at most eight, each behind a copy of
+# its driver at the group's centre.
+set split_count 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        foreach entry $group {
+            incr x [lindex $entry 1]
+            incr y [lindex $entry 2]
+        }
+        set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$split_count"]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "clknet_split_$split_count"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach entry $group {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr split_count
+    }
+    puts "Clock fanout: [$net getName] had [llength $loads] loads, split into $groups"
+}
+global_connect
+
+# CLOCK BUFFERS OFF THE STACK
+# The tree builder puts branch buffers at the centre of their sinks, which
+# can fall in an SRAM channel. Their wires then cross an SRAM on Metal4 and
+# Metal5, where the SRAM and its straps leave no room, and global routing
+# overflowed. Each such buffer moves to the nearest row outside the stack.
+foreach sram [find_srams] {
+    set box [$sram getBBox]
+    lappend stack_x1 [$box xMin]
+    lappend stack_y1 [$box yMin]
+    lappend stack_y2 [$box yMax]
+}
+set margin [database_units 12.0]
+set stack_x1 [expr {[tcl::mathfunc::min {*}$stack_x1] - $margin}]
+set stack_y1 [expr {[tcl::mathfunc::min {*}$stack_y1] - $margin}]
+set stack_y2 [expr {[tcl::mathfunc::max {*}$stack_y2] + $margin}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $stack_x1 || $y < $stack_y1 || $y > $stack_y2} continue
+    set moves [list \
+        [list [expr {$x - $stack_x1}] [expr {$stack_x1 - [$box getDX]}] [$box yMin]] \
+        [list [expr {$stack_y2 - $y}] [$box xMin] $stack_y2] \
+        [list [expr {$y - $stack_y1}] [$box xMin] [expr {$stack_y1 - [$box getDY]}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] - new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved_buffers
+}
+puts "Clock tree: $moved_buffers buffers moved off the SRAM stack"
+
+# SRAM LEAVES
+# Each SRAM gets a leaf buffer of its own beside its clock pin, in its
+# channel, tapped from the root gate's tree. The pins lie 400 um inside the
+# channels and far from every register on that tree, and a register leaf
+# that drove the pins directly put them 0.3 ns late once routed. Nets below
+# the other clock gates are never used, since their enables would gate the
+# SRAM.
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+            lappend nets {*}[tree_nets $output]
+        }
+    }
+    return $nets
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+set leaves {}
+foreach net [tree_nets $root_net] {
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[string match {sg13g2_*df*} [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops > 0 && [net_driver $net] ne "NULL"} {
+        lappend leaves $net
+    }
+}
+
+set channels {}
+foreach region [$block getRegions] {
+    if {[string match channel_* [$region getName]]} {
+        foreach box [$region getBoundaries] {
+            lappend channels [list $region [lindex [$region getGroups] 0] $box]
+        }
+    }
+}
+
+# A buffer for an SRAM pin goes into the first row of the channel that the
+# pin faces, and joins that channel's region.
+proc pin_buffer {name master pin} {
+    global block channels
+    lassign [pin_centre $pin] pin_x pin_y
+    set channel {}
+    foreach entry $channels {
+        set box [lindex $entry 2]
+        set gap [expr {min(abs($pin_y - [$box yMin]), abs($pin_y - [$box yMax]))}]
+        if {![llength $channel] || $gap < $channel_gap} {
+            set channel $entry
+            set channel_gap $gap
+        }
+    }
+    lassign $channel region group box
+    set row_height [database_units 3.78]
+    set y [expr {$pin_y <= [$box yMin] ? [$box yMin] : [$box yMax] - $row_height}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    $region addInst $buffer
+    $group addInst $buffer
+    return $buffer
+}
+
+# The tap is chosen by measurement. Every net from the nearest register
+# leaf up to the root gate's net that has room under the fanout limit is
+# tried in turn, and the SRAM keeps the one that brings its pin closest to
+# the median register arrival. A tap one level above the nearest leaf put
+# an SRAM 0.15 ns after the latest register on another placement, because
+# that leaf lay 790 um away.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $clock_pin] ref_name] ne $sram_cell} {
+        lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+set file [open $report_dir/cts_sram_leaves.txt w]
+puts $file [format "median register arrival %.3f ns, slow corner, derated" $target]
+set index 0
+foreach sram $srams {
+    set pin [$sram findITerm A_CLK]
+    lassign [pin_centre $pin] pin_x pin_y
+
+    set leaf NULL
+    foreach net $leaves {
+        lassign [pin_centre [net_driver $net]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$leaf eq "NULL" || $distance < $leaf_distance} {
+            set leaf $net
+            set leaf_distance $distance
+        }
+    }
+    if {$leaf eq "NULL"} {
+        error "the root gate's tree has no register leaf"
+    }
+    set candidates {}
+    set net $leaf
+    while {$net ne $root_net && [llength $candidates] < 8} {
+        if {[load_count $net] < 8} {
+            lappend candidates $net
+        }
+        set driver [[net_driver $net] getInst]
+        if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $candidates]} {
+        error "no net above [$leaf getName] has room under the fanout limit for [$sram getName]/A_CLK"
+    }
+
+    set buffer [pin_buffer "sram_clock_buffer_$index" sg13g2_buf_8 $pin]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    set input [$buffer findITerm A]
+    set best NULL
+    foreach candidate $candidates {
+        $input connect $candidate
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+        if {$best eq "NULL" || abs($arrival - $target) < abs($best_arrival - $target)} {
+            set best $candidate
+            set best_arrival $arrival
+        }
+        $input disconnect
+    }
+    $input connect $best
+    puts $file [format "%-50s from %-38s %.3f ns, %d taps tried, leaf %6.1f um away" \
+        [$sram getName] [$best getName] $best_arrival [llength $candidates] [microns $leaf_distance]]
+    incr index
+}
+close $file
+puts [exec cat $report_dir/cts_sram_leaves.txt]
+puts "Clock tree: [expr {[clock seconds] - $tree_start}] s"
+
+# SRAM OUTPUTS
+# An SRAM output may drive only 0.06 pF, and its net runs along the channel
+# to the capture flops at the mouth. Each output that has loads gets a
+# buffer beside its pin, in the channel, which repair_design then follows
+# with repeaters where the wire needs them. Left to repair_design alone,
+# the first buffer sat up to 170 um from the pin or was moved off the stack.
+set buffered 0
+foreach sram $srams {
+    foreach pin [$sram getITerms] {
+        if {![string match {A_DOUT*} [[$pin getMTerm] getName]]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [load_count $net] == 0} continue
+        set buffer [pin_buffer "sram_output_buffer_$buffered" sg13g2_buf_4 $pin]
+        set output [odb::dbNet_create $block "sram_output_$buffered"]
+        foreach load [$net getITerms] {
+            if {$load ne $pin} {
+                $load disconnect
+                $load connect $output
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        incr buffered
+    }
+}
+puts "SRAM outputs: $buffered buffered at their pins"
+
+# SRAM INPUTS
+# The address, data, mask and enable nets run from one register each to
+# all six SRAMs, and the slow corner's hold at the SRAM inputs (about
+# 1 ns) is padded on them with delay cells. Without a buffer at the pins,
+# routed delay cells drove the whole run and the SRAM inputs saw 2.3 ns
+# slews against their 0.6 ns limit. Each SRAM therefore gets a buffer for
+# every input net, beside the pins, driving at most eight of them (the
+# mask nets reach 16 and 48 pins of each SRAM). Constant pins, driven by
+# tie cells, and the clock pin are left alone.
+proc is_tie {inst} {
+    global tie_high tie_low
+    return [expr {[[$inst getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]}]
+}
+set input_buffers 0
+foreach sram $srams {
+    set groups [dict create]
+    foreach pin [$sram getITerms] {
+        if {![$pin isInputSignal]} continue
+        set name [[$pin getMTerm] getName]
+        if {$name eq "A_CLK"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [is_tie [$driver getInst]]} continue
+        dict lappend groups [$net getName] $pin
+    }
+    foreach net_name [lsort [dict keys $groups]] {
+        set pins [lsort -command {apply {{a b} {
+            expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}}}} [dict get $groups $net_name]]
+        set net [[ord::get_db_block] findNet $net_name]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set cluster [lrange $pins $first [expr {$first + 7}]]
+            set master [expr {[llength $cluster] > 2 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+            set buffer [pin_buffer "sram_input_buffer_$input_buffers" $master [lindex $cluster 0]]
+            set output [odb::dbNet_create $block "sram_input_$input_buffers"]
+            foreach pin $cluster {
+                $pin disconnect
+                $pin connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            incr input_buffers
+        }
+    }
+}
+puts "SRAM inputs: $input_buffers buffers at their pins"
+
+# PROPAGATED CLOCKS
+# Port budgets now count from the mean arrival at the registers, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+report_corner_timing $report_dir/cts_unrepaired_corners.txt $corners
+global_connect
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+adopt_channel_cells
+global_connect
+
+# LEGALIZATION
+settle_region_strays
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup first, then hold at both corners with a small margin. The SRAM
+# inputs need about 1 ns of padding at the slow corner.
+set repair_start [clock seconds]
+repair_timing -setup -verbose
+puts "Setup repair: [expr {[clock seconds] - $repair_start}] s"
+set repair_start [clock seconds]
+repair_timing -hold -hold_margin 0.04 -verbose
+
+# The delay cells that pad the SRAM inputs drive nets that reach up to six
+# SRAMs, so their slews are repaired and hold is repaired once more.
+repair_design
+repair_timing -hold -hold_margin 0.04 -verbose
+puts "Hold repair: [expr {[clock seconds] - $repair_start}] s"
+adopt_channel_cells
+global_connect
+
+# DETAILED PLACEMENT
+settle_region_strays
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/cts_check.txt
+
+# TIMING
+estimate_parasitics -placement
+report_timing cts
+report_corner_timing $report_dir/cts_corners.txt $corners
+
+# CHECKS
+check_constraints $report_dir/cts_check_setup.txt
+check_supplies $report_dir/cts_supplies.txt
+report_utilization $report_dir/cts_utilization.txt
+
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,102 @@
+source flow/lib.tcl
+file mkdir $report_dir
+set corners {slow fast}
+load_corners $build_dir/5_cts.odb $corners
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_wire_parasitics
+
+# The clock routes on Metal4 and Metal5, the layers that the tree was
+# built for.
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+
+# GLOBAL ROUTE
+# Metal1 carries the rails and the pins and takes only short hops, and
+# Metal2 is kept light for pin access. The SRAM channel mouths bind the
+# rest, since every net that leaves the stack crosses them on Metal3 or
+# Metal5. With 0.65 on Metal2 and 0.5 on Metal3 they overflowed 206 times,
+# and with the clock held to Metal4 and Metal5, 0.15 on Metal5 still left 8.
+set_global_routing_layer_adjustment Metal1 0.80
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+set stage_start [clock seconds]
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+puts "Global route: [expr {[clock seconds] - $stage_start}] s"
+
+estimate_parasitics -global_routing
+report_corner_timing $report_dir/route_global_unrepaired_corners.txt $corners
+
+# CHANNEL REGIONS
+# The channel regions kept random logic out of the SRAM channels during
+# placement. From here on only hold buffers and diodes are added, and the
+# detailed placer that repair runs inside must be free to put those at the
+# SRAM pins, so the regions are dropped. A diode for an SRAM pin failed to
+# legalize with them in place (DPL-0036).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    if {[string match channel_* [$region getName]]} {
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+}
+
+# REPAIR AT GLOBAL ROUTE
+# Routed wires change the slews of long nets and the hold of short paths,
+# so both are repaired again on the global-route parasitics and the
+# touched nets are routed again.
+set stage_start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.04 -verbose
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+puts "Repair at global route: [expr {[clock seconds] - $stage_start}] s"
+
+estimate_parasitics -global_routing
+report_timing route_global
+report_corner_timing $report_dir/route_global_corners.txt $corners
+write_db $build_dir/6_global_route.odb
+
+# A run that is to be judged at global route ends here.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+    exit
+}
+
+# ANTENNAS
+# A margin of 10% leaves fewer nets for the repair after detailed routing,
+# each round of which reruns the router.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose -report_file_name $report_dir/route_check.txt
+global_connect
+
+# DETAILED ROUTE
+# The router stops after 30 rounds. A block that still has violations
+# then is not converging and needs its placement looked at.
+set stage_start [clock seconds]
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+puts "Detailed route: [expr {[clock seconds] - $stage_start}] s"
+write_db $build_dir/6_detailed_route.odb
+
+# Diodes added after detailed routing need another pass of the router.
+set rounds 0
+while {[check_antennas -report_file $report_dir/route_antennas.txt] && $rounds < 2} {
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+    incr rounds
+}
+puts "Antennas: [check_antennas -report_file $report_dir/route_antennas.txt] nets over the limit"
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build_dir/6_route.odb
+
+# TIMING
+extract_routed_parasitics $build_dir/6_route $corners
+report_timing route
+report_corner_timing $report_dir/route_corners.txt $corners
