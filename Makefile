@@ -233,14 +233,15 @@ picture-final: $(BUILD)/6_final.odb
 # Every step runs, and the target fails if any of them failed. SIGNOFF OPEN
 # (all misses listed in signoff/pending) counts as passed here.
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/mme
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-clock check-gds check-gds-bad \
 		check-reset-x check-reset-x-bad; do \
 		echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
+		$(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/6_final.odb > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS $$check" || { echo "FAIL $$check (log: $(LOGS)/$$check.log)"; status=1; }; \
 	done; \
 	exit $$status

@@ -380,8 +380,27 @@ estimate_parasitics -placement
 # Setup first, then hold at both corners with a small margin. The SRAM
 # inputs need about 1 ns of padding at the slow corner.
 set repair_start [clock seconds]
-repair_timing -setup -verbose
-puts "Setup repair: [expr {[clock seconds] - $repair_start}] s"
+# Load splitting strung up to 23 sg13g2_buf_1 rebuffers in series on the
+# mechanics' speed paths (-0.29 ns here, -0.82 ns at global route). It is
+# left out, and any chain of rebuffers that the other moves leave is
+# removed and the repair run again. Removing the 70 chained buffers alone
+# brought setup from -0.29 to -0.01 ns.
+set setup_moves "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -sequence $setup_moves -verbose
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+        lappend chained [$inst getName]
+    }
+}
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -sequence $setup_moves -verbose
+}
+puts "Setup repair: [llength $chained] chained rebuffers removed, [expr {[clock seconds] - $repair_start}] s"
 set repair_start [clock seconds]
 repair_timing -hold -hold_margin 0.04 -verbose
 
