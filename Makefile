@@ -22,7 +22,7 @@ finish_inputs := $(BUILD)/6_eco.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
 views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/func.sdc
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
-	check-scan check-scan-bad check-clock check-gds check-gds-bad check-reset-x check-reset-x-bad picture-final signoff views clean FORCE
+	check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad picture-final signoff views clean FORCE
 
 # TESTS
 # The model's checks, the generated cases against their generator, and the
@@ -204,6 +204,19 @@ check-clock: $(CLOCK_DB)
 		grep "^PASS\|^FAIL\|Error" $(LOGS)/check_clock_$$corner.log || status=1; \
 	done; exit $$status
 
+# The check must reject a copy in which SRAM 0's clock comes through eight
+# more buffers.
+CLOCK_BAD := $(BUILD)/check_clock_bad
+check-clock-bad: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_BAD)
+	CLOCK_SOURCE_DB=$(CLOCK_DB) CLOCK_BAD_DB=$(CLOCK_BAD)/delayed.odb $(OPENROAD) tests/clock_bad/delay_clock.tcl \
+		> $(CLOCK_BAD)/delay.log 2>&1
+	@if BUILD_DIR=$(CLOCK_BAD) CLOCK_DB=$(CLOCK_BAD)/delayed.odb CLOCK_CORNER=slow $(OPENROAD) flow/check_clock.tcl \
+		> $(CLOCK_BAD)/check.log 2>&1; then \
+		grep "^PASS\|^FAIL" $(CLOCK_BAD)/check.log; echo "check-clock-bad: the delayed SRAM clock passed"; exit 1; fi
+	@grep "^FAIL slow: .*gen_memory\[0\].sram.memory/A_CLK" $(CLOCK_BAD)/check.log
+	@echo "check-clock-bad: the delayed SRAM clock was rejected"
+
 check-gds: $(BUILD)/6_final.gds
 	klayout -b -rd gds=$(BUILD)/6_final.gds -r flow/check_topmetal2.py
 
@@ -238,7 +251,7 @@ SIGNOFF_OUT := build/signoff/mme
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-clock check-gds check-gds-bad \
+	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad \
 		check-reset-x check-reset-x-bad; do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/6_final.odb > $(LOGS)/$$check.log 2>&1 \

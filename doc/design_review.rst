@@ -70,8 +70,10 @@ covers it. Bench runs are named by their ``+case`` plusarg (see
        mid-shift.
      - serious
      - The synchronized reset is inactive while ``scan_en`` is high.
-     - Scan flush through every chain, in the scan stage (after
-       placement, where the chains are stitched).
+     - ``make check-scan`` through all eight chains of the stitched
+       netlist, with ``make check-scan-bad`` failing on a broken chain;
+       sign-off's ``crossings`` in both modes, with neither synchronizer
+       flop at a chain end (``runs/first-pass.rst``).
    * - 8
      - Seven or eight lanes shorten no step, so raising NLANES toward
        31,000 cells adds logic to reach a size.
@@ -103,14 +105,19 @@ covers it. Bench runs are named by their ``+case`` plusarg (see
      - SRAM input hold (1.05 ns DIN, 0.85 ns ADDR at the slow corner) is
        more than a register's clock-to-output.
      - minor
-     - Hold padding on the SRAM inputs in the flow.
-     - Hold at the slow and fast corners after the clock tree.
+     - Hold padding on the SRAM inputs in the flow, behind a buffer at
+       each SRAM pin so that the padded nets keep their slew limit.
+     - Hold at the slow and fast corners after the tree, at global route
+       and after the routed ECO; sign-off's hold at every corner
+       (``runs/first-pass.rst``, ``runs/signoff.rst``).
    * - 13
      - The SRAM clock-to-output is 5.24 to 5.34 ns, and each cycle of lane
        depth costs one to two cycles of latency.
      - minor
      - Both corrected in the plan; capture registers beside the pins.
-     - Placed timing of the SRAM read path; ``workload`` latency figure.
+     - Placed and routed timing of the SRAM read path (in the first
+       pass its capture paths were the worst after routing, at
+       -0.247 ns, ``runs/first-pass.rst``); ``workload`` latency figure.
    * - 14
      - The flux LSB of a quarter voltage LSB gives 4,096 times full scale,
        not 8,192, so a nine-phase machine at full scale clips at 50 Hz; the

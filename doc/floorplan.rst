@@ -130,15 +130,15 @@ centred on the north half of the edge and the egress on the south half.
 ========================== ======= ======== ======================================
 pins                       edge    layer    place
 ========================== ======= ======== ======================================
-``s_axis_*`` (67)          west    Metal3   y = 1082.76 down to 805.56 um, 4.20 um
+``s_axis_*`` (67)          west    Metal3   y = 1099.56 down to 822.36 um, 4.20 um
                                             apart, centred on 3/4 of the height
-``m_axis_*`` (67)          west    Metal3   y = 453.18 down to 175.98 um, 4.20 um
+``m_axis_*`` (67)          west    Metal3   y = 459.06 down to 181.86 um, 4.20 um
                                             apart, centred on 1/4 of the height
-``clk``                    north   Metal4   x = 937.44 um, the middle of the edge
+``clk``                    north   Metal4   x = 953.76 um, the middle of the edge
 ``tbase_hold``,            north   Metal4   west of ``clk`` in this order, 4.80 um
-``tbase_step``,                             apart, down to x = 918.24 um
+``tbase_step``,                             apart, down to x = 934.56 um
 ``scan_en``, ``rst_n``
-``scan_in[i]``,            north   Metal4   x = 70.08 to 853.44 um, chain by
+``scan_in[i]``,            north   Metal4   x = 70.08 to 869.76 um, chain by
 ``scan_out[i]``                             chain, evenly spread
 ========================== ======= ======== ======================================
 

@@ -71,7 +71,11 @@ used, since their enables would gate the SRAM.
 ``make check-clock`` reads the arrival at every register and SRAM clock
 pin on the final layout with extracted parasitics, one corner a session,
 without derates, and fails where insertion exceeds 2.7 ns or skew exceeds
-0.6 ns at any corner, or where an SRAM pin is unclocked.
+0.6 ns at any corner, or where an SRAM pin is unclocked. ``make
+check-clock-bad`` puts SRAM 0's clock pin behind eight more
+``sg13g2_buf_1`` in a copy of the final database, and succeeds only if the
+check then fails at that pin (3.047 ns of insertion and 0.930 ns of skew on
+the second pass).
 
 SRAM pins
 ---------

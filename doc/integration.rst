@@ -68,6 +68,19 @@ scan load. The SRAMs' own BIST ports are tied off.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
-and the pin order) are built by the Makefile from the routed database. Until
-the block is routed, only the pin order and the SDC of both modes exist.
+``make views`` builds the hand-off views from the final database into
+``build/mme/views``: GDS, abstract LEF, the netlist with and without supply
+pins, the SDC of both modes, the pin list, and the SPEF and Liberty timing
+model of the slow, typical and fast corners, each corner from a session of
+its own. :doc:`implementation` lists them. Two things need the chip team's
+attention:
+
+* The SDC of both modes sources the sign-off tool's ``sdc.tcl`` for the
+  mean clock arrival at the block's registers. Without that file, the
+  ``at_mean_arrival`` calls must be replaced by the block's arrival (2.29 ns
+  at the slow corner in the second pass).
+* The timing models leave out the clock port's driving cell, so the chip's
+  own clock driver is counted once.
+
+The views of the current layout still carry the setup, hold and slew misses
+listed in ``signoff/pending``.

@@ -402,6 +402,12 @@ that followed (``runs/rtl-timing.rst``) pipelined the lanes and the scalar
 MACs and brought the count to 35,620 cells, 5,415 of them flip-flops, in
 594,292 um2.
 
+The RTL is frozen at commit f9e2d17, the commit of that timing pass. The
+first full pass to GDS and sign-off (``runs/first-pass.rst``) called for no
+RTL change, and the outline of :doc:`floorplan` is fixed from that RTL's
+cell area. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and is recorded with it.
+
 Memories
 --------
 

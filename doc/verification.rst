@@ -563,3 +563,43 @@ paced pair, cycles after strobe 99      100    137
 The mutant stays within the expected range of 45 to 46 cycles for a
 nine-phase pair too, so only an exact cycle count could catch it, and the
 specification states none.
+
+Coverage
+--------
+
+``signoff run --only coverage`` is part of ``make test`` and so of CI. On
+commit f9e2d17 the twelve bench runs reach 100% of the RTL's lines (627)
+and branches (359), against the 90% that sign-off asks for.
+
+Four-state reset run
+--------------------
+
+``tests/reset_x/run.sh`` (``make check-reset-x``, also in ``make test``)
+simulates the RTL in Icarus with the kit's cell and SRAM models, from
+Icarus's all-unknown start. ``rst_n`` is low for five cycles with every
+input at 0 and then high for 300 cycles. The bench checks:
+
+* ``s_axis_tready`` and ``m_axis_tvalid`` are 0 at every sample up to and
+  including the edge that releases the synchronized reset;
+* after that edge, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and
+  ``scan_out`` have no unknown bit at any sample;
+* ``m_axis_tdata`` is unknown only while ``m_axis_tvalid`` is 0.
+
+Outputs are sampled at the falling edge. The run is made once with
+``m_axis_tready`` low and once with it high, because with it high an
+unreset valid register would be overwritten one edge after the release and
+hide. ``tests/reset_x/bad.sh`` (``make check-reset-x-bad``) removes the reset
+of the ingress ready register in a copy of the RTL and succeeds only if the
+bench fails on it and names ``s_axis_tready``.
+
+The run starts from the all-unknown state only, sends no packet, and does
+not shift scan. ``scan_out`` is constant in the RTL, so its check means
+something only on the stitched netlist, which this run does not read.
+
+Scan flush
+----------
+
+``make check-scan`` shifts random bits through the eight chains of the
+stitched netlist (:doc:`implementation`, Scan chains) and fails where
+a chain breaks. ``make check-scan-bad`` shows that it fails on a broken
+chain. Both passed on the first full pass (``runs/first-pass.rst``).

@@ -11,61 +11,69 @@ integrator run on an array of six 18x18 multiply-accumulate lanes fed by
 operand broadcast. A global hold from the time base freezes every register.
 The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
-![Placed block](runs/place.png)
+![Routed block](runs/final.png)
 
-The picture (`make picture`) shows the placed block of commit f9e2d17, with
-the units in separate colours: the SRAM stack in three facing pairs on the
-east side, the lanes, solver and mechanics west of it, and the stream pins
-on the west edge.
+The picture (`make picture-final`) shows the routed block of the second
+pass (flow of commit 35c1aa3), with the units in separate colours and the
+fill in grey: the SRAM stack in three facing pairs on the east side, the
+lanes, solver and mechanics west of it, and the stream pins on the west
+edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, its reference model and
-testbench, both SDCs and the flow through placement are complete at full
-size. The clock tree, scan stitching, routing, GDS and the full
-`signoff run` are not done yet, so every layout, timing and deck check of
-sign-off is still open. The figures below are from commit f9e2d17: the
-bench and mutants from `make test`, the placement from
-`make synth floorplan place` on a clean checkout.
+The block is **not signed off**. The RTL is frozen at commit f9e2d17, and
+the flow runs from it to a routed GDS and the hand-off views. The whole
+`signoff run` on that GDS ends in SIGNOFF OPEN: every check that fails is
+listed in `signoff/pending`. The figures below are from the second pass
+(`runs/signoff.rst`), on the flow of commit 35c1aa3.
 
 Closed:
 
-* bit-exact RTL against the Tcl model on all twelve bench runs, including
-  the held-run comparison, resets in every beat, malformed packets,
-  saturation and several revolutions;
+* bit-exact RTL against the Tcl model on all twelve bench runs, on the RTL
+  and on the synthesized and final netlists (gatesim);
 * throughput and latency targets, measured by the bench;
-* mutants (28 of 30 and 19 of 20 caught, with the cases of commit 5e022c8);
-* the constraints of both modes, held by `signoff run --early` on the placed
-  database (lock, sdc, constrained and exceptions pass in both modes);
-* the floorplan and placement targets, held by `make check-floorplan`.
+* coverage (100% of lines and branches) and mutants (28 of 30 and 19 of
+  20), both in CI;
+* equivalence of the final netlist with the synthesized one and with the
+  RTL, structure, crossings;
+* placement, macros, power grid, routing (no open, short or rule
+  violation), LVS and DRC with the kit's decks, power (48.5 mW) and static
+  IR drop (0.22%);
+* clocks, constraints and exceptions in both modes; clock insertion
+  (2.570 ns at the slow corner) and skew (0.453 ns) by `make check-clock`;
+* the scan flush through all eight chains, the four-state reset run, and
+  nothing on TopMetal2, each with its check seen to fail on a bad input.
 
-Open:
+Open (each a row in `signoff/pending`):
 
-* clock tree, insertion delay and skew, hold (including the SRAM input
-  hold), routing, antennas, GDS, DRC, LVS, power and IR drop;
-* scan chains (flops are scan flops, the chains are not stitched) and the
-  scan flush;
-* coverage and gate-level simulation are not in CI yet;
+* setup at the slow corner: -0.451 ns on 108 endpoints, on paths from the
+  ingress beat counter through high-fanout select nets into the broadcast
+  registers, and on the lane and mechanics adders;
+* hold at the fast corner: -0.046 ns on two SRAM data inputs;
+* slew on 16 pins and load on 2 pins at the slow corner, and one net over
+  the antenna ratio (251 against 200);
+* the routed ECO that repairs these (`flow/eco.tcl`) needed 68 minutes of
+  detailed routing in this pass and was stopped in its antenna rounds, so
+  the figures are those of the routed database before it, finished with
+  fill by `flow/finish.tcl`;
 * the locked planned size of 62,000 cells is twice the 31,000 cells of the
-  requirements (`signoff/pending`, row `size_lock`);
-* placed slack rests on estimated wires and ideal clocks, and swings by up
-  to 1.5 ns with small netlist changes (`runs/rtl-timing.rst`).
+  requirements (row `size_lock`).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | placed WNS -0.07 ns, TNS -0.07 ns (estimated wires, ideal clock) | `runs/rtl-timing.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup -0.451 ns (108 endpoints, TNS -15.9 ns) | `runs/signoff.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast -0.046 ns (2 endpoints), slow +0.136 ns | `runs/signoff.rst` |
 | nine-phase step, both machines | <= 48 cycles | 45.0 | bench `workload` |
 | six-phase step, both machines | <= 24 cycles | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
 | both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,620 (34,168 logic), planned size now 38,000 | `doc/spec.rst`, Size |
-| utilization at the start | 53% | core sized for 53%; 54.2% after scan replacement at the floorplan, 56.0% placed | `doc/floorplan.rst` |
-| core and die | about 1.5:1 | core 1866.24 x 1243.62 um, die 1886.40 x 1266.30 um | `doc/floorplan.rst` |
-| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | not built yet | |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | not run | |
-| static IR drop | <= 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run in full | |
+| standard cells | about 31,000 planned | 35,614 synthesized (34,168 logic), planned size now 38,000; 48,349 placed with scan, tree and repair | `doc/spec.rst`, Size |
+| utilization at the start | 53% | 53.0% at the floorplan, 58.8% routed | `doc/floorplan.rst` |
+| core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
+| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 2.570 ns, 0.453 ns (slow corner) | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.22% | `runs/signoff.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, antenna, slack and electrical open | `runs/signoff.rst` |
 
 ## Layout of the repository
 
@@ -93,8 +101,10 @@ Icarus Verilog, KLayout, Tcl 8.6 and GNU make, and the IHP SG13G2 kit under
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command: the model's self-checks, the generated cases against their generator, and `signoff run --only lock,design,bench,mutants` |
-| `make synth floorplan place` | the flow through placement; databases in `build/mme/` |
+| `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run and its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` |
+| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush, clock insertion and skew, TopMetal2, four-state reset, each with its negative run |
+| `make views` | the hand-off views in `build/mme/views/`: GDS, LEF, netlists, SDC of both modes, pin order, and the SPEF and Liberty of each corner |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `.ci/run` | what CI runs: `make test`, the flow through placement, `signoff run --early` on the placed database and the floorplan checks |
 
