@@ -157,7 +157,7 @@ at the slow and fast corners with a margin of 0.10 ns.
 
 Every net whose pins changed, or whose cells moved or changed size, loses
 its wires, and the incremental global and detailed routes connect them
-again. Up to two rounds of antenna repair follow.
+again. Up to three rounds of antenna repair follow.
 
 Finish
 ------

@@ -55,7 +55,9 @@ Open (each a row in `signoff/pending`):
 * the routed ECO that repairs these (`flow/eco.tcl`) needed 68 minutes of
   detailed routing in this pass and was stopped in its antenna rounds, so
   the figures are those of the routed database before it, finished with
-  fill by `flow/finish.tcl`;
+  fill by `flow/finish.tcl`. For the same reason `make signoff` and
+  `make views` have not run end to end: sign-off, the project's checks and
+  the view scripts were run on that database one by one;
 * the locked planned size of 62,000 cells is twice the 31,000 cells of the
   requirements (row `size_lock`).
 
