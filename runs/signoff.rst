@@ -137,9 +137,12 @@ then touched 4,269 nets. Its detailed route took 4,075 s to reach zero
 violations. The first antenna round found 44 nets and its detailed route
 was still at 59 violations after some 30 minutes, so the stage was stopped
 and its database is not in the figures above. In the first pass the ECO's
-route of 682 nets took 313 s. The stage reports that it removed no wires.
-We think the old wires of the resized cells stayed on the database and the
-router spent its time on the shorts they left, but this was not checked.
-It is the next thing to look at, together with a post-route repair of the
-16 slews, which needs ``repair_design`` without the diodes counted as
-fanout.
+route of 682 nets took 313 s. The stage reports that it removed no wires. A separate session on the
+same routed database counted the nets with wires after each step of the
+ECO: 48,185 after reading it, 47,490 after setup and hold repair, and still
+47,490 after legalization and the end of incremental global routing. The
+resizer therefore takes the wires off the nets that it changes, and the
+rest stay, so the slow detailed route is not explained by lost or stale
+wires. It is the next thing to look at, together with a post-route repair
+of the 16 slews, which needs ``repair_design`` without the diodes counted
+as fanout.
