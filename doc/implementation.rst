@@ -143,8 +143,10 @@ ECO on the routed block
 ``flow/eco.tcl`` repairs what is left after detailed routing on the
 routing stage's extracted parasitics, with the capacitance times 1.12 at
 the slow corner and 0.88 at the fast one, as sign-off takes them. Setup is
-repaired with a margin of 0.05 ns by sizing and pin swaps alone, and hold
-at the slow and fast corners with a margin of 0.10 ns.
+repaired without margin by sizing and pin swaps alone, and hold at the
+slow and fast corners with a margin of 0.03 ns. Larger margins (0.05 and
+0.10 ns) changed three times the cells and five times the nets, and the
+detailed route took 4,075 s instead of 389 s.
 
 * The unchanged cells are locked while the new and resized ones are
   legalized, so new buffers would land far from their nets. Setup repair

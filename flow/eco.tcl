@@ -51,8 +51,12 @@ set stage_start [clock seconds]
 global_route -start_incremental
 # Sizing and pin swaps only: new buffers would land far from their nets
 # once the other cells are locked, and buffer removal crashed the resizer.
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
-repair_timing -hold -hold_margin 0.10 -verbose
+# The SPEF already carries sign-off's corner factors, so the margins are
+# small. With 0.05 for setup and 0.10 for hold, the ECO changed 990 cells
+# and 4,269 nets, and its detailed route took 4,075 s; with these it changed
+# 337 cells and 816 nets and routed in 389 s.
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
 
 # Unchanged cells are locked while the detailed placer legalizes, so that
 # only the cells that repair added or resized move.
