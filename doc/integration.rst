@@ -82,5 +82,5 @@ attention:
 * The timing models leave out the clock port's driving cell, so the chip's
   own clock driver is counted once.
 
-The views of the current layout still carry the setup, hold and slew misses
+The views of the current layout still carry the setup and slew misses
 listed in ``signoff/pending``.

@@ -6,28 +6,30 @@ corner (1.08 V, 125 C) in function mode, with 0.22 ns uncertainty and 5%
 derates, and ideal clocks before the clock tree. Area is the standard-cell
 area after the stage. A dash means the stage did not reach that figure.
 
-============================== ======== ========= ======== ======== ====== ======== ==== ========== =========================
-run                            commit   stage     WNS (ns) TNS (ns) hold   overflow DRC  area (um2) record
-============================== ======== ========= ======== ======== ====== ======== ==== ========== =========================
-repair_design only             (flow)   place     -6.99    -2889.2  -      -        -    -          ``placement-bringup.rst``
-with repair_timing             (flow)   place     -0.73    -8.5     -      -        -    -          ``placement-bringup.rst``
-timing-driven placement        (flow)   place     -0.08    -0.23    -      -        -    -          ``placement-bringup.rst``
-capture flops in the channels  (flow)   trial GRT -        -        -      14,561   -    -          ``placement-bringup.rst``
-density 0.60                   (flow)   trial GRT -1.33    -38.3    -      0        -    -          ``placement-bringup.rst``
-density 0.70, LEF wire RC      f6ff52b  place     -0.11    -0.11    -      -        -    -          ``placement-bringup.rst``
-density 0.70, LEF wire RC      f6ff52b  trial GRT -0.40    -33.8    -      0        -    -          ``placement-bringup.rst``
-fitted wire RC                 f6ff52b  place     -1.61    -277.65  -      -        -    749,226    ``fitted-rc.rst``
-RTL timing pass, run 2 (P = 6) (rtl)    place     -0.88    -9.3     -      -        -    -          ``rtl-timing.rst``
-RTL timing pass, run 9         (rtl)    place     -0.59    -1.2     -      -        -    -          ``rtl-timing.rst``
-RTL timing pass, run 10        f9e2d17  place     -0.07    -0.07    -      -        -    739,499    ``rtl-timing.rst``
-first pass                     f9e2d17  CTS       -0.054   -0.10    0.034  -        -    835,967    ``first-pass.rst``
-first pass                     f9e2d17  route     -0.247   -9.54    -0.044 0        0    -          ``first-pass.rst``
-first pass, ECO with repair    f9e2d17  ECO       -0.851   -11.70   -0.056 0        0    -          ``first-pass.rst``
-first pass, sign-off           f9e2d17  sign-off  -1.292   -24.05   -0.043 0        2848 843,916    ``first-pass.rst``
-second pass                    35c1aa3  CTS       -0.002   -0.00    0.034  -        -    834,800    ``signoff.rst``
-second pass                    35c1aa3  route     -0.592   -37.60   -0.079 0        0    -          ``signoff.rst``
-second pass, sign-off          35c1aa3  sign-off  -0.451   -15.92   -0.046 0        0    836,865    ``signoff.rst``
-============================== ======== ========= ======== ======== ====== ======== ==== ========== =========================
+============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
+run                            commit  stage     WNS (ns) TNS (ns) hold   overflow DRC  area (um2) record
+============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
+repair_design only             (flow)  place     -6.99    -2889.2  -      -        -    -          ``placement-bringup.rst``
+with repair_timing             (flow)  place     -0.73    -8.5     -      -        -    -          ``placement-bringup.rst``
+timing-driven placement        (flow)  place     -0.08    -0.23    -      -        -    -          ``placement-bringup.rst``
+capture flops in the channels  (flow)  trial GRT -        -        -      14,561   -    -          ``placement-bringup.rst``
+density 0.60                   (flow)  trial GRT -1.33    -38.3    -      0        -    -          ``placement-bringup.rst``
+density 0.70, LEF wire RC      f6ff52b place     -0.11    -0.11    -      -        -    -          ``placement-bringup.rst``
+density 0.70, LEF wire RC      f6ff52b trial GRT -0.40    -33.8    -      0        -    -          ``placement-bringup.rst``
+fitted wire RC                 f6ff52b place     -1.61    -277.65  -      -        -    749,226    ``fitted-rc.rst``
+RTL timing pass, run 2 (P = 6) (rtl)   place     -0.88    -9.3     -      -        -    -          ``rtl-timing.rst``
+RTL timing pass, run 9         (rtl)   place     -0.59    -1.2     -      -        -    -          ``rtl-timing.rst``
+RTL timing pass, run 10        f9e2d17 place     -0.07    -0.07    -      -        -    739,499    ``rtl-timing.rst``
+first pass                     f9e2d17 CTS       -0.054   -0.10    0.034  -        -    835,967    ``first-pass.rst``
+first pass                     f9e2d17 route     -0.247   -9.54    -0.044 0        0    -          ``first-pass.rst``
+first pass, ECO with repair    f9e2d17 ECO       -0.851   -11.70   -0.056 0        0    -          ``first-pass.rst``
+first pass, sign-off           f9e2d17 sign-off  -1.292   -24.05   -0.043 0        2848 843,916    ``first-pass.rst``
+second pass                    35c1aa3 CTS       -0.002   -0.00    0.034  -        -    834,800    ``signoff.rst``
+second pass                    35c1aa3 route     -0.592   -37.60   -0.079 0        0    -          ``signoff.rst``
+second pass, sign-off, 6_route 35c1aa3 sign-off  -0.451   -15.92   -0.046 0        0    836,865    ``signoff.rst``
+second pass, ECO 0/0.03        d2fd97e ECO       -0.263   -4.24    0.029  0        0    -          ``signoff.rst``
+second pass, sign-off, 6_eco   d2fd97e sign-off  -0.035   -0.11    0.060  0        0    840,758    ``signoff.rst``
+============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
 netlist of that hour, and compare settings on one netlist each. Rows

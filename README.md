@@ -14,8 +14,8 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 ![Routed block](runs/final.png)
 
 The picture (`make picture-final`) shows the routed block of the second
-pass (flow of commit 35c1aa3), with the units in separate colours and the
-fill in grey: the SRAM stack in three facing pairs on the east side, the
+pass after its ECO (commit d2fd97e), with the units in separate colours and
+the fill in grey: the SRAM stack in three facing pairs on the east side, the
 lanes, solver and mechanics west of it, and the stream pins on the west
 edge.
 
@@ -23,9 +23,10 @@ edge.
 
 The block is **not signed off**. The RTL is frozen at commit f9e2d17, and
 the flow runs from it to a routed GDS and the hand-off views. The whole
-`signoff run` on that GDS ends in SIGNOFF OPEN: every check that fails is
+`signoff run` on that GDS ends in SIGNOFF OPEN (27 checks pass): every check that fails is
 listed in `signoff/pending`. The figures below are from the second pass
-(`runs/signoff.rst`), on the flow of commit 35c1aa3.
+(`runs/signoff.rst`): the flow of commit 35c1aa3 to routing, then the ECO
+of commit d2fd97e.
 
 Closed:
 
@@ -37,45 +38,42 @@ Closed:
 * equivalence of the final netlist with the synthesized one and with the
   RTL, structure, crossings;
 * placement, macros, power grid, routing (no open, short or rule
-  violation), LVS and DRC with the kit's decks, power (48.5 mW) and static
-  IR drop (0.22%);
+  violation), LVS and DRC with the kit's decks, power (48.6 mW) and static
+  IR drop (0.18%);
+* hold at every corner in both modes, and antennas;
 * clocks, constraints and exceptions in both modes; clock insertion
-  (2.570 ns at the slow corner) and skew (0.453 ns) by `make check-clock`;
+  (2.571 ns at the slow corner) and skew (0.452 ns) by `make check-clock`;
 * the scan flush through all eight chains, the four-state reset run, and
   nothing on TopMetal2, each with its check seen to fail on a bad input.
 
 Open (each a row in `signoff/pending`):
 
-* setup at the slow corner: -0.451 ns on 108 endpoints, on paths from the
-  ingress beat counter through high-fanout select nets into the broadcast
-  registers, and on the lane and mechanics adders;
-* hold at the fast corner: -0.046 ns on two SRAM data inputs;
-* slew on 16 pins and load on 2 pins at the slow corner, and one net over
-  the antenna ratio (251 against 200);
-* the routed ECO that repairs these (`flow/eco.tcl`) needed 68 minutes of
-  detailed routing in this pass and was stopped in its antenna rounds, so
-  the figures are those of the routed database before it, finished with
-  fill by `flow/finish.tcl`. For the same reason `make signoff` and
-  `make views` have not run end to end: sign-off, the project's checks and
-  the view scripts were run on that database one by one;
+* setup at the slow corner: -0.035 ns on 5 endpoints (TNS -0.11 ns), from
+  the broadcast select registers into the operand register;
+* slew on 16 pins (nets with antenna diodes, up to 2.956 ns against
+  2.507 ns) and load on one pin (330 fF against 300 fF) at the slow corner;
+* `make signoff` and `make views` have not run end to end in one build
+  folder: the ECO of commit d2fd97e ran on the routed database of the
+  flow of commit 35c1aa3 in a scratch folder, and sign-off, the project's
+  checks and the view scripts were run on its result one by one;
 * the locked planned size of 62,000 cells is twice the 31,000 cells of the
   requirements (row `size_lock`).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup -0.451 ns (108 endpoints, TNS -15.9 ns) | `runs/signoff.rst` |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast -0.046 ns (2 endpoints), slow +0.136 ns | `runs/signoff.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup -0.035 ns (5 endpoints, TNS -0.11 ns) | `runs/signoff.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.060 ns, slow +0.229 ns | `runs/signoff.rst` |
 | nine-phase step, both machines | <= 48 cycles | 45.0 | bench `workload` |
 | six-phase step, both machines | <= 24 cycles | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
 | both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,614 synthesized (34,168 logic), planned size now 38,000; 48,349 placed with scan, tree and repair | `doc/spec.rst`, Size |
-| utilization at the start | 53% | 53.0% at the floorplan, 58.8% routed | `doc/floorplan.rst` |
+| standard cells | about 31,000 planned | 35,614 synthesized (34,168 logic), planned size now 38,000; 48,478 placed with scan, tree and repair | `doc/spec.rst`, Size |
+| utilization at the start | 53% | 53.0% at the floorplan, 58.9% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 2.570 ns, 0.453 ns (slow corner) | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.22% | `runs/signoff.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, antenna, slack and electrical open | `runs/signoff.rst` |
+| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 2.571 ns, 0.452 ns (slow corner) | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.18% | `runs/signoff.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical open | `runs/signoff.rst` |
 
 ## Layout of the repository
 
