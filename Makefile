@@ -22,7 +22,7 @@ finish_inputs := $(BUILD)/6_eco.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
 views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/func.sdc
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
-	check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad picture-final signoff views clean FORCE
+	check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad probe-antenna picture-final signoff views clean FORCE
 
 # TESTS
 # The model's checks, the generated cases against their generator, and the
@@ -107,9 +107,11 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 
 $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef: $(BUILD)/6_route.odb
 
+# Two rounds: the second reads the parasitics of the first one's routing.
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
-	BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	BUILD_DIR=$(BUILD) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco1.log
+	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)
@@ -230,6 +232,12 @@ check-gds-bad: $(BUILD)/6_final.gds
 	@grep "^FAIL: 1 shapes on layers" $(GDS_BAD)/check.log
 	@echo "check-gds-bad: the shape on TopMetal2 was rejected"
 
+# A probe, not a check: the kit's antenna deck without the diode credit
+# (flow/probe_antenna.sh) lists the gates over a ratio of 200 in
+# $(BUILD)/probe_antenna/summary.txt. It fails only when it cannot run.
+probe-antenna: $(BUILD)/6_final.gds
+	flow/probe_antenna.sh $(BUILD)/6_final.gds mme $(BUILD)/probe_antenna 4
+
 # PICTURE
 # The layout picture of the placed block for the README, drawn offscreen.
 picture: $(BUILD)/3_place.odb
@@ -252,7 +260,7 @@ signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad \
-		check-reset-x check-reset-x-bad; do \
+		check-reset-x check-reset-x-bad probe-antenna; do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/6_final.odb > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS $$check" || { echo "FAIL $$check (log: $(LOGS)/$$check.log)"; status=1; }; \

@@ -1,7 +1,15 @@
 source flow/lib.tcl
 file mkdir $report_dir
 set corners {slow fast}
-load_corners $build_dir/6_route.odb $corners
+# The ECO runs twice: round 1 on the routing stage's database, round 2 on
+# round 1's, each reading the parasitics that were extracted from its input.
+# Round 2 sees the wires that round 1 routed again, where round 1 could only
+# estimate them.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_in [dict get {1 6_route 2 6_eco1} $eco_round]
+set eco_out [dict get {1 6_eco1 2 6_eco} $eco_round]
+puts "ECO round $eco_round: $eco_in -> $eco_out"
+load_corners $build_dir/$eco_in.odb $corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_wire_parasitics
@@ -19,9 +27,9 @@ set block [ord::get_db_block]
 # patches on the wires that the detailed router then refuses (DRT-1010), so
 # the routing stage's SPEF files of the same database are read.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_route_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_in}_$corner.spef
 }
-report_corner_timing $report_dir/eco_before_corners.txt $corners
+report_corner_timing $report_dir/${eco_out}_before_corners.txt $corners
 
 proc net_pins {} {
     set pins [dict create]
@@ -49,14 +57,118 @@ set cells_before [cell_state]
 
 set stage_start [clock seconds]
 global_route -start_incremental
-# Sizing and pin swaps only: new buffers would land far from their nets
-# once the other cells are locked, and buffer removal crashed the resizer.
-# The SPEF already carries sign-off's corner factors, so the margins are
+# Setup is repaired by sizing and pin swaps only: buffer removal crashed
+# the resizer, and its buffering stops on the routed block (below). The SPEF already carries sign-off's corner factors, so the margins are
 # small. With 0.05 for setup and 0.10 for hold, the ECO changed 990 cells
-# and 4,269 nets, and its detailed route took 4,075 s; with these it changed
-# 337 cells and 816 nets and routed in 389 s.
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
+# and 4,269 nets, and its detailed route took 4,075 s; with these, round 1
+# changed 337 cells and 816 nets and routed in 389 s.
+repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
+
+proc larger_in_family {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell -> family size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp {_([0-9]+)$} $name -> other] || $name ne "${family}_$other"} continue
+        if {$name in $::dont_use} continue
+        if {$other > $size && ($best eq "" || $other < $best_size)} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+# Round 2: what sizing leaves are long routed wires behind cells that have
+# no larger size (sg13g2_xor2_1 driving 48 fF at a 0.74 ns slew, 0.26 ns
+# short after a sizing-only second round). The resizer's own buffering
+# stops on the routed block (RSZ-0074: no tree from the global routes), so
+# each such driver on a path that still fails gets one buffer beside it,
+# which then drives the long wire.
+set long_wire_buffers 0
+if {$eco_round == 2} {
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            if {[get_property $pin slew_max] < 0.5} continue
+            set inst [get_cells -of_objects $pin]
+            if {[larger_in_family [get_property $inst ref_name]] ne ""} continue
+            lappend drivers [get_full_name $pin]
+        }
+    }
+    foreach name [lsort -unique $drivers] {
+        set pin [get_pins $name]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [$inst getLocation] x y
+        puts "ECO long wire: buffer after $name ([get_property $pin slew_max] ns) on $net"
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_long_$long_wire_buffers -net_name eco_long_net_$long_wire_buffers
+        incr long_wire_buffers
+    }
+    if {$long_wire_buffers} {
+        repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
+    }
+}
+puts "ECO long wire: $long_wire_buffers buffers"
 repair_timing -hold -hold_margin 0.03 -verbose
+
+# Slew and load limits: the driver of each net that breaks one is sized up
+# within its own family (nor4_1 to nor4_2 and so on) until the net passes or
+# the family ends. repair_design is not used here (see above). The misses
+# seen so far were single gates that placement had left 400 um from their
+# loads, and one flop whose output net had grown past 300 fF. Slew is held
+# to 2.0 ns here, 80% of the kit's 2.507 ns: a 450 um net of a nor4_1 went
+# from under the limit to 2.77 ns when the ECO routed other nets beside it
+# (coupling 30 to 49 fF). The design-wide limit is lifted again afterwards,
+# which leaves each pin with its own limit from the Liberty.
+set_max_transition 2.0 [current_design]
+proc electrical_violators {} {
+    tee -variable log -quiet {report_check_types -max_slew -max_capacitance -violators -digits 4}
+    set pins {}
+    foreach line [split $log \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set electrical_resized 0
+for {set round 0} {$round < 4} {incr round} {
+    set drivers {}
+    foreach pin [electrical_violators] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    set drivers [lsort -unique $drivers]
+    if {![llength $drivers]} break
+    set sized 0
+    foreach name $drivers {
+        set inst [get_cells $name]
+        set cell [get_property $inst ref_name]
+        set larger [larger_in_family $cell]
+        if {$larger eq ""} {
+            puts "ECO electrical: $name ($cell) has no larger size"
+            continue
+        }
+        puts "ECO electrical: $name $cell -> $larger"
+        replace_cell $inst $larger
+        incr sized
+    }
+    incr electrical_resized $sized
+    if {!$sized} break
+}
+puts "ECO electrical: $electrical_resized drivers sized up, [llength [electrical_violators]] pins still over a limit or 2.0 ns"
+set_max_transition 10.0 [current_design]
 
 # Unchanged cells are locked while the detailed placer legalizes, so that
 # only the cells that repair added or resized move.
@@ -107,27 +219,33 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: $changed_cells new or resized cells, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_out}_congestion.rpt
 puts "ECO repair: [expr {[clock seconds] - $stage_start}] s"
 
 # DETAILED ROUTE
-set stage_start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1
-puts "ECO detailed route: [expr {[clock seconds] - $stage_start}] s"
+# A round that changed nothing leaves the routing as it is: the detailed
+# router would otherwise run its first passes over the whole block again.
+if {$changed_cells || [dict size $touched]} {
+    set stage_start [clock seconds]
+    detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter 30 -verbose 1
+    puts "ECO detailed route: [expr {[clock seconds] - $stage_start}] s"
 
-set rounds 0
-while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp
-    global_connect
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1
-    incr rounds
+    set rounds 0
+    while {[check_antennas -report_file $report_dir/${eco_out}_antennas.txt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp
+        global_connect
+        detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter 30 -verbose 1
+        incr rounds
+    }
+} else {
+    puts "ECO: nothing changed, routing kept"
 }
-puts "Antennas: [check_antennas -report_file $report_dir/eco_antennas.txt] nets over the limit"
-check_placement -verbose -report_file_name $report_dir/eco_check.txt
+puts "Antennas: [check_antennas -report_file $report_dir/${eco_out}_antennas.txt] nets over the limit"
+check_placement -verbose -report_file_name $report_dir/${eco_out}_check.txt
 
-write_db $build_dir/6_eco.odb
+write_db $build_dir/$eco_out.odb
 
 # TIMING
-extract_routed_parasitics $build_dir/6_eco $corners
-report_timing eco
-report_corner_timing $report_dir/eco_corners.txt $corners
+extract_routed_parasitics $build_dir/$eco_out $corners
+report_timing $eco_out
+report_corner_timing $report_dir/${eco_out}_corners.txt $corners
