@@ -140,26 +140,58 @@ placement looked at.
 ECO on the routed block
 -----------------------
 
-``flow/eco.tcl`` repairs what is left after detailed routing on the
-routing stage's extracted parasitics, with the capacitance times 1.12 at
-the slow corner and 0.88 at the fast one, as sign-off takes them. Setup is
-repaired without margin by sizing and pin swaps alone, and hold at the
-slow and fast corners with a margin of 0.03 ns. Larger margins (0.05 and
-0.10 ns) changed three times the cells and five times the nets, and the
-detailed route took 4,075 s instead of 389 s.
+``flow/eco.tcl`` repairs what is left after detailed routing, in two
+rounds that ``make eco`` runs one after the other. Round 1 reads the
+routing stage's database and extracted parasitics (``6_route``) and writes
+``6_eco1``; round 2 reads ``6_eco1`` with the parasitics extracted from its
+routing and writes ``6_eco``. The SPEF files carry the capacitance times
+1.12 at the slow corner and 0.88 at the fast one, as sign-off takes them.
+Round 2 exists because round 1 can only estimate the wires of the nets it
+changes: its own estimate ended at +0.001 ns of setup, and the same
+database read -0.263 ns once routed and extracted.
+
+Each round, in this order:
+
+* setup without margin, by sizing and pin swaps only;
+* in round 2, one ``sg13g2_buf_4`` after each driver on a still failing
+  path that has no larger size and an output slew over 0.5 ns (an
+  ``sg13g2_xor2_1`` driving 48 fF at 0.74 ns was the last 0.26 ns of the
+  worst path), then sizing again;
+* hold at the slow and fast corners with a margin of 0.03 ns;
+* the driver of every net over its load limit, or over 2.0 ns of slew
+  (80% of the kit's 2.507 ns), sized up within its family, for example
+  ``sg13g2_nor4_1`` to ``sg13g2_nor4_2``. The margin is there because a
+  450 um net of a ``sg13g2_nor4_1`` went from under the limit to 2.77 ns
+  when the ECO routed other nets beside it (coupling 30 to 49 fF).
+
+Larger setup and hold margins (0.05 and 0.10 ns) in a single round changed
+three times the cells and five times the nets, and the detailed route took
+4,075 s instead of 389 s.
 
 * The unchanged cells are locked while the new and resized ones are
-  legalized, so new buffers would land far from their nets. Setup repair
-  therefore adds none, and buffer removal crashed the resizer here.
+  legalized. The resizer's own buffering stops on the routed block
+  (RSZ-0074: no tree from the global routes), hence the single buffers
+  above, and buffer removal crashed it.
 * ``repair_design`` is left out, because it counts antenna diodes as fanout
-  and split routed nets that meet the limit without them.
+  and split routed nets that meet the limit without them; the family
+  sizing above takes its place for slew and load.
 * Extraction in the same session leaves diagonal patches on the wires that
-  the detailed router refuses (DRT-1010), so the SPEF files of the routing
-  stage are read.
+  the detailed router refuses (DRT-1010), so each round reads the SPEF
+  files written for its input database.
 
 Every net whose pins changed, or whose cells moved or changed size, loses
 its wires, and the incremental global and detailed routes connect them
-again. Up to three rounds of antenna repair follow.
+again. Up to three rounds of antenna repair follow. A round that changes
+nothing keeps the routing as it is.
+
+The flow reads the kit's Liberty files (revision 0.1.4 of the standard
+cells), while the sign-off tool reads the copy of the flow scripts'
+platform (revision 0.1.3). The two differ in about 1,800 lines of delay
+tables and in the capacitance ranges of about 200 pins. On the same database and SPEF the flow reads setup at the slow
+corner up to about 0.23 ns worse than sign-off (-0.263 against -0.035 ns on
+the worst path of the second pass), so repair in the flow's view leaves
+margin in sign-off's, and a path that the flow cannot close can still pass
+there.
 
 Finish
 ------

@@ -57,13 +57,6 @@ set cells_before [cell_state]
 
 set stage_start [clock seconds]
 global_route -start_incremental
-# Setup is repaired by sizing and pin swaps only: buffer removal crashed
-# the resizer, and its buffering stops on the routed block (below). The SPEF already carries sign-off's corner factors, so the margins are
-# small. With 0.05 for setup and 0.10 for hold, the ECO changed 990 cells
-# and 4,269 nets, and its detailed route took 4,075 s; with these, round 1
-# changed 337 cells and 816 nets and routed in 389 s.
-repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
-
 proc larger_in_family {cell} {
     if {![regexp {^(.*)_([0-9]+)$} $cell -> family size]} {
         return ""
@@ -82,14 +75,70 @@ proc larger_in_family {cell} {
     return $best
 }
 
-# Round 2: what sizing leaves are long routed wires behind cells that have
-# no larger size (sg13g2_xor2_1 driving 48 fF at a 0.74 ns slew, 0.26 ns
-# short after a sizing-only second round). The resizer's own buffering
-# stops on the routed block (RSZ-0074: no tree from the global routes), so
-# each such driver on a path that still fails gets one buffer beside it,
-# which then drives the long wire.
+# Round 2 starts with two changes to the structure, chosen on the paths
+# that fail on the extracted wires; sizing follows. After sizing, the
+# resizer's estimate of the nets it touched is no longer the routed one
+# (round 1 ended at +0.001 ns in its own view, -0.21 ns once routed), so
+# the paths are picked before it.
+# Long wires behind cells that have no larger size (sg13g2_xor2_1 driving
+# 48 fF at a 0.74 ns slew, 0.26 ns short after a sizing-only second round):
+# the resizer's own buffering stops on the routed block (RSZ-0074: no tree
+# from the global routes), so each such driver on a path that fails gets one
+# buffer beside it, which then drives the long wire.
 set long_wire_buffers 0
+set removed_buffers 0
 if {$eco_round == 2} {
+    # Buffers in series: on a path that still fails, a buffer whose input
+    # net feeds only it, from a buffer of at least its size, and that drives
+    # under 35 fF, costs a buffer delay for nothing once routed (an SRAM
+    # read path ran through four such buffers, 0.15 ns each, and missed by
+    # 0.014 ns at sign-off). It is removed unless its own driver is removed
+    # too, so that no chain loses two buffers in a row. Hold buffers and the
+    # SRAM pin buffers stay.
+    set removable {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $inst ref_name] -> size]} continue
+            if {[string match hold* $name] || [string match sram_* $name]} continue
+            set in_net [get_nets -of_objects [get_pins $name/A]]
+            if {[llength [get_pins -of_objects $in_net -filter "direction==input"]] != 1} continue
+            set driver [get_pins -of_objects $in_net -filter "direction==output"]
+            if {[llength $driver] != 1} continue
+            set driver_cell [get_cells -of_objects $driver]
+            if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $driver_cell ref_name] -> driver_size]
+                || $driver_size < $size} continue
+            set load [sta::Net_capacitance [sta::find_net [get_full_name [get_nets -of_objects $pin]]] [sta::cmd_scene] max]
+            if {$load >= 35e-15} continue
+            dict set removable $name [get_full_name $driver_cell]
+        }
+    }
+    set names {}
+    dict for {name driver} $removable {
+        if {[dict exists $removable $driver]} continue
+        lappend names $name
+    }
+    # remove_buffers stops in the incremental global route (GRT-0703), so
+    # each buffer is taken out by hand: its loads move to its input net.
+    foreach name $names {
+        set in_net [get_nets -of_objects [get_pins $name/A]]
+        set out_net [get_nets -of_objects [get_pins $name/X]]
+        if {[llength [get_ports -quiet -of_objects $out_net]]} continue
+        set loads [get_pins -of_objects $out_net -filter "direction==input"]
+        puts "ECO buffers in series: removing $name ([llength $loads] loads)"
+        disconnect_pin $in_net [get_pins $name/A]
+        disconnect_pin $out_net [get_pins $name/X]
+        foreach load $loads {
+            disconnect_pin $out_net $load
+            connect_pin $in_net $load
+        }
+        delete_instance [get_cells $name]
+        delete_net $out_net
+        incr removed_buffers
+    }
     set drivers {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
         foreach point [get_property $path points] {
@@ -111,11 +160,15 @@ if {$eco_round == 2} {
             -buffer_name eco_long_$long_wire_buffers -net_name eco_long_net_$long_wire_buffers
         incr long_wire_buffers
     }
-    if {$long_wire_buffers} {
-        repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
-    }
 }
-puts "ECO long wire: $long_wire_buffers buffers"
+puts "ECO long wire: $long_wire_buffers buffers; buffers in series: $removed_buffers removed"
+# Setup is repaired by sizing and pin swaps only: the resizer's buffer
+# removal move crashed it, and its buffering stops on the routed block
+# (above). The SPEF already carries sign-off's corner factors, so the
+# margins are small. With 0.05 for setup and 0.10 for hold, the ECO changed
+# 990 cells and 4,269 nets, and its detailed route took 4,075 s; with
+# these, round 1 changed 337 cells and 816 nets and routed in 389 s.
+repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Slew and load limits: the driver of each net that breaks one is sized up
