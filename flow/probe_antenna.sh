@@ -8,7 +8,9 @@
 # does not run or its report cannot be read.
 # Usage: flow/probe_antenna.sh GDS TOPCELL OUTDIR [THREADS]
 set -euo pipefail
-gds=$1 top=$2 out=$3 threads=${4:-4}
+# KLayout reads the report path from the GDS's folder: both are made
+# absolute.
+gds=$(realpath "$1") top=$2 out=$(realpath -m "$3") threads=${4:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
