@@ -109,7 +109,9 @@ covers it. Bench runs are named by their ``+case`` plusarg (see
        each SRAM pin so that the padded nets keep their slew limit.
      - Hold at the slow and fast corners after the tree, at global route
        and after the routed ECO; sign-off's hold at every corner
-       (``runs/first-pass.rst``, ``runs/signoff.rst``).
+       (``runs/first-pass.rst``, ``runs/signoff.rst``). In the signed-off
+       run the worst hold of the block is an SRAM data input, +0.020 ns at
+       the fast corner (``runs/signed-off.rst``).
    * - 13
      - The SRAM clock-to-output is 5.24 to 5.34 ns, and each cycle of lane
        depth costs one to two cycles of latency.

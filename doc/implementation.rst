@@ -182,7 +182,10 @@ three times the cells and five times the nets, and the detailed route took
 Every net whose pins changed, or whose cells moved or changed size, loses
 its wires, and the incremental global and detailed routes connect them
 again. Up to three rounds of antenna repair follow. A round that changes
-nothing keeps the routing as it is.
+nothing keeps the routing as it is. In the signed-off run
+(``runs/signed-off.rst``) round 1 changed 350 cells and 872 nets (349 s of
+detailed routing), and round 2 took out 23 buffers, added 7 and changed 29
+cells and 211 nets (261 s).
 
 The flow reads the kit's Liberty files (revision 0.1.4 of the standard
 cells), while the sign-off tool reads the copy of the flow scripts'

@@ -82,5 +82,8 @@ attention:
 * The timing models leave out the clock port's driving cell, so the chip's
   own clock driver is counted once.
 
-The views of the current layout still carry the setup and slew misses
-listed in ``signoff/pending``.
+The views written by ``make views`` at commit 1c57c5e come from the
+signed-off database (``runs/signed-off.rst``). Its margins are thin: setup
++0.008 ns at the slow corner on an SRAM read path, and hold +0.020 ns at the
+fast corner on an SRAM data input. Both paths lie inside the block, so the
+timing models, which describe only the boundary, do not show them.

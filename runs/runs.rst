@@ -29,6 +29,9 @@ second pass                    35c1aa3 route     -0.592   -37.60   -0.079 0     
 second pass, sign-off, 6_route 35c1aa3 sign-off  -0.451   -15.92   -0.046 0        0    836,865    ``signoff.rst``
 second pass, ECO 0/0.03        d2fd97e ECO       -0.263   -4.24    0.029  0        0    -          ``signoff.rst``
 second pass, sign-off, 6_eco   d2fd97e sign-off  -0.035   -0.11    0.060  0        0    840,758    ``signoff.rst``
+make signoff, ECO round 1      1c57c5e ECO       -0.208   -4.38    0.031  0        0    -          ``signed-off.rst``
+make signoff, ECO round 2      1c57c5e ECO       -0.151   -1.97    -0.013 0        0    -          ``signed-off.rst``
+make signoff, sign-off         1c57c5e sign-off  +0.008   0.00     0.020  0        0    840,608    ``signed-off.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the

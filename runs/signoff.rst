@@ -1,13 +1,17 @@
 Second pass and sign-off
 ========================
 
+This record is superseded by ``runs/signed-off.rst``, the run of
+``make signoff`` with the two-round ECO of commit 1c57c5e on the same routed
+database, which ends in SIGNOFF PASS. What follows is kept as it was run.
+
 The second pass ran the frozen RTL (commit f9e2d17) through the flow of
 commit 35c1aa3 to routing, on the frozen outline (core 1886.88 x 1258.74
 um), with eight threads. The whole sign-off ran twice: on the routed
 database before the ECO, and on the database of the ECO of commit d2fd97e
 (its margins cut to 0 for setup and 0.03 ns for hold), each finished with
-fill and streamed to GDS by ``flow/finish.tcl``. The second is the run of
-record. Timing is in ns, slow corner unless stated.
+fill and streamed to GDS by ``flow/finish.tcl``. The second was the run of
+record until then. Timing is in ns, slow corner unless stated.
 
 Stages
 ------
