@@ -17,6 +17,14 @@ It wrote ``runs/signoff.csv``, the figures that the ``record`` check holds
 later runs to. ``signoff/pending`` holds only ``size_lock``, a note on the
 locked planned size that no check fails on.
 
+``signoff run signoff/mme.toml --release -j 4`` on the same database, with
+the release bars, after commit 8f7db99, ended in::
+
+    SIGNOFF PASS mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check held all 18 recorded figures equal to those of the
+run above.
+
 Stages
 ------
 

@@ -22,8 +22,10 @@ mechanics west of it, and the stream pins on the west edge.
 
 The block is **signed off**: `make signoff` at commit 1c57c5e, run in one
 build folder, ends in `SIGNOFF PASS mme: 29 passed` (`runs/signed-off.rst`),
-and `make views` wrote every hand-off view from the same database. The RTL
-is frozen at commit f9e2d17. The figures below are from that run.
+and `make views` wrote every hand-off view from the same database.
+`signoff run --release` on that database also ends in `SIGNOFF PASS`
+(30 passed, its figures equal to those recorded in `runs/signoff.csv`).
+The RTL is frozen at commit f9e2d17. The figures below are from that run.
 
 Closed:
 
@@ -67,7 +69,6 @@ Open and known weaknesses:
   requirements';
 * the handed-off SDC sources the sign-off tool's `sdc.tcl`
   (`doc/integration.rst`);
-* `signoff run --release` has not been run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
