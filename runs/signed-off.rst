@@ -25,6 +25,17 @@ the release bars, after commit 8f7db99, ended in::
 Its ``record`` check held all 18 recorded figures equal to those of the
 run above.
 
+A clean clone of commit 2eb6393, whose flow files are those of 1c57c5e,
+then ran ``make signoff`` from an empty build folder, with no ``--record``,
+from synthesis to the project checks and the probe, in 1 h 33 min. It ended
+with exit status 0 and::
+
+    SIGNOFF PASS mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check held all 18 figures equal to ``runs/signoff.csv``, every
+project check passed, and the probe listed the same six gates. Its flow's
+own reports after routing and after the ECO equal those of the run above.
+
 Stages
 ------
 

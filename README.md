@@ -24,7 +24,9 @@ The block is **signed off**: `make signoff` at commit 1c57c5e, run in one
 build folder, ends in `SIGNOFF PASS mme: 29 passed` (`runs/signed-off.rst`),
 and `make views` wrote every hand-off view from the same database.
 `signoff run --release` on that database also ends in `SIGNOFF PASS`
-(30 passed, its figures equal to those recorded in `runs/signoff.csv`).
+(30 passed, its figures equal to those recorded in `runs/signoff.csv`),
+and so does `make signoff` on a clean clone from an empty build folder,
+with every project check and the probe passing.
 The RTL is frozen at commit f9e2d17. The figures below are from that run.
 
 Closed:
