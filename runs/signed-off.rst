@@ -27,7 +27,7 @@ run above.
 
 A clean clone of commit 2eb6393, whose flow files are those of 1c57c5e,
 then ran ``make signoff`` from an empty build folder, with no ``--record``,
-from synthesis to the project checks and the probe, in 1 h 33 min. It ended
+from synthesis to the project checks and the probe, in 1 h 37 min. It ended
 with exit status 0 and::
 
     SIGNOFF PASS mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
