@@ -27,7 +27,8 @@ and `make views` wrote every hand-off view from the same database.
 (30 passed, its figures equal to those recorded in `runs/signoff.csv`),
 and so does `make signoff` on a clean clone from an empty build folder,
 with every project check and the probe passing.
-The RTL is frozen at commit f9e2d17. The figures below are from that run.
+The RTL is frozen at commit f9e2d17. The figures below are from the
+run of `make signoff` at commit 1c57c5e.
 
 Closed:
 
