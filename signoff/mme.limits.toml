@@ -64,3 +64,7 @@ max = 24
 [[goal]]
 figure = "bench_latency_cycles"
 max = 58
+
+[[goal]]
+figure = "die_area_um2"
+max = 2444000
