@@ -489,7 +489,8 @@ proc ::mme::step {m n volts} {
 }
 
 # EVENTS
-# One input word: 01 and 03 beats, 10 strobe, 20 reset, 30 idle, 40 drain.
+# One input word: 01 and 03 beats, 10 strobe, 20 and 21 reset, 30 idle,
+# 40 and 41 drain. Words 42 and 50 steer the reset bench only.
 proc ::mme::event {op argument} {
     switch -- $op {
         01 {beat $argument 0}
@@ -501,7 +502,14 @@ proc ::mme::event {op argument} {
             }
             reset $argument
         }
-        30 - 40 {}
+        21 {
+            set cycles [expr {$argument & 0xffff}]
+            if {$cycles < 2} {
+                error "reset shorter than two cycles"
+            }
+            reset $cycles
+        }
+        30 - 40 - 41 - 42 - 50 {}
         default {error "unknown opcode $op"}
     }
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the model's checks, the case freshness check, the four-state reset run and the sign-off bench, coverage and mutants, and counts them.
+# Runs the model's checks, the case freshness check, the four-state reset run, the reset bench and the sign-off bench, coverage and mutants, and counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -24,11 +24,16 @@ run_check() {
 
 cases_fresh() {
     tclsh model/gen_cases.tcl || return 1
+    tclsh model/gen_reset_cases.tcl tests/cases || return 1
     if ! git rev-parse --is-inside-work-tree > /dev/null 2>&1; then
         echo "not a git checkout: the regenerated cases cannot be compared"
         return 1
     fi
-    git diff --stat --exit-code -- tests/cases
+    git diff --stat --exit-code -- tests/cases || return 1
+    if [ -n "$(git status --porcelain -- tests/cases)" ]; then
+        git status --short -- tests/cases
+        return 1
+    fi
 }
 
 signoff_function() {
@@ -39,6 +44,8 @@ run_check model tclsh model/check_model.tcl
 run_check cases cases_fresh
 run_check reset_x tests/reset_x/run.sh build/reset_x
 run_check reset_x_bad tests/reset_x/bad.sh build/reset_x/bad
+run_check reset tests/reset/run.sh build/reset
+run_check reset_bad tests/reset/bad.sh build/reset/bad
 run_check signoff signoff_function
 grep -E "^(PASS|FAIL|SIGNOFF)|figures:|note: survivor" "$log_dir/signoff.log" || true
 
