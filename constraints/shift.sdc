@@ -38,7 +38,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # FUNCTIONAL PORTS
 # The solver and the time base ignore the engine while scan_en is high. The
 # stream and time-base ports have no budget in shift, so each is bounded by
-# the shift period alone.
+# the shift period alone. Their hold is cut because no scan flop loads them
+# in shift, which make check-scan shows by toggling each of these inputs
+# after every rising edge while every chain still flushes.
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready tbase_step tbase_hold}]
 set functional_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_max_delay $period -ignore_clock_latency -from $functional_inputs

@@ -571,6 +571,232 @@ Coverage
 commit f9e2d17 the twelve bench runs reach 100% of the RTL's lines (627)
 and branches (359), against the 90% that sign-off asks for.
 
+Reset bench
+-----------
+
+The reset bench ``tb/mme_reset_tb.sv`` holds the RTL to the reset rules of
+:doc:`interface` (Transfers, Reset). Every reset that it applies is exactly
+two cycles of ``clk`` long, the minimum length. ``tests/reset/run.sh``
+(``make check-reset``, also in ``make test``) writes its cases with
+``model/gen_reset_cases.tcl`` into the build folder, builds the bench in
+Verilator and runs it twelve times, in about 15 s in all. The cases are not
+committed, because the runner writes them again on every run in about 2 s.
+
+Verilator builds the bench with ``--x-initial unique``, and each run passes
+``+verilator+rand+reset+2`` with a seed of its own, so that every register
+and every SRAM word starts from a random value. The bench prints the
+engine's outputs before the first reset, and ``m_axis_tdata`` differs in
+each of the twelve runs. The kit's SRAM model is read in its functional
+form. The kit's clock-gate model drives its latch through the delayed
+inputs of its timing checks, which Verilator does not run, so
+``tests/reset/cells.sv`` stands in for that cell with a latch and an AND
+gate.
+
+We number the edges after a reset from the first edge that samples
+``rst_n`` high, which is edge 1. By :doc:`interface` (Reset) the synchronized
+reset is released at edge 2, strobes count from edge 3, ``s_axis_tready`` is
+low up to and including edge 3, and the first beat can transfer at edge 4.
+With no step in flight the ingress takes a beat every cycle (:doc:`spec`,
+Acceptance), so the bench expects the beat that it offers in the first cycle
+after ``rst_n`` rises to transfer at edge 4 exactly.
+
+Reset cases
+~~~~~~~~~~~
+
+The generator uses the procedures of ``model/gen_cases.tcl`` and the
+reference model. Its files have the format of the case files above, with
+the words below in addition. The model takes word 21 as a reset and word
+41 as a drain, and ignores words 42 and 50.
+
+====== ====================================================================
+opcode meaning
+====== ====================================================================
+21     reset: ``rst_n`` low for bits 15:0 cycles, falling bits 31:16 cycles
+       after the later of the last acceptance and edge 3 of the last reset,
+       with the flags below
+41     drain: wait until the output file has been read up to the word
+       given by the argument
+42     record the edges from the last voltage header to the last result
+       beat as the length of sweep group argument (2 m, plus 1 for nine
+       phases)
+50     egress ready: 0 random by ``+bp``, 1 low, 2 high
+====== ====================================================================
+
+====== ====================================================================
+bits   flag of word 21
+====== ====================================================================
+32     the next beat is offered during the delay, where it must wait
+33     ``tbase_step`` is high at the edge before the fall, at every low edge
+       and at edges 1 and 2
+35:34  ``tbase_hold`` is high from the fall to edge 3 (1), in the last two
+       cycles before the fall and while ``rst_n`` is low (2), or at edges 1
+       to 3 (3)
+36     sweep point, with its group in bits 51:48 and its offset in bits
+       47:40
+38     the next beat is offered from the fall on
+====== ====================================================================
+
+A table word accepted in the last three cycles before ``rst_n`` falls may
+or may not be written, but the model marks only the words of the last beat
+as unknown. When a reset falls at most three cycles after a beat, the
+generator therefore marks the words of the last three beats unknown as
+well, and reloads every unknown row before a step reads it.
+
+Every case starts with a two-cycle reset from the power-up state, full table
+loads of both machines whose first header is offered in the first cycle
+after that reset, and a parameter packet for each machine and a strobe.
+
+============== ===========================================================
+case           contents
+============== ===========================================================
+reset_start    twelve steps from the reset state
+reset_sweep    228 sweep points (below), 2,278 steps
+reset_traffic  a reset 0 to 3 cycles after every beat of VOLT6, VOLT9,
+               PARAM and both kinds of table load, with two steps in
+               flight. Eight resets while a voltage header waits at the
+               ingress, 0 to 60 cycles after the last beat before it, with
+               ``m_axis_tready`` held low so that each machine has one
+               result in its buffer and the header's machine a step
+               waiting for its inverse stage. Six resets 5 to 70 cycles
+               after those results start to leave. Then 40 rounds
+               of random packets under random gaps and backpressure, each
+               cut by a reset 0 to 60 cycles after a random beat, and
+               resets of the idle engine back to back and under hold. A
+               quarter of the resets carry the strobes of bit 33 and a
+               quarter one of the hold patterns. 321 steps, 76 resets.
+============== ===========================================================
+
+The sweep runs for each machine and phase count. A lone step, with the
+engine drained and ten idle cycles before it, first runs without a reset,
+and the bench records its length. Then each sweep point sends a lone step
+whose reset has its first low edge offset + 1 edges after the edge that
+took the voltage header, for every offset from 0 to 64 (nine phases) or 48
+(six phases). Each point starts with parameter packets, a strobe and a step
+of each machine, so that the state to be cleared is not zero. Below the
+packet length the reset falls right after beat
+offset, and the rest of the packet follows the reset. After each reset the
+cut machine runs four steps and the other machine three, after parameter
+packets and a strobe, after a strobe alone, or with neither, in turn. Odd
+offsets carry the strobes of bit 33. For every point the generator checks
+that the results would differ if the predictors, speed and angle of the
+cut machine had survived the reset, or, at nine phases, its staged or its
+committed set. At six phases a kept parameter set reaches no current
+within a few steps, so these points tell only the predictors, speed and
+angle.
+
+Checks
+~~~~~~
+
+The bench takes ``+case``, ``+seed``, ``+gap``, ``+bp`` and ``+period_ns``
+like the main bench, ``+case_dir`` for the folder of its cases, and
+``+first_strobe_edge`` (default 3) for a negative run. It drives its inputs
+at the falling edge and samples the outputs a quarter period later, so
+that a sample made in the cycle where ``rst_n`` falls already shows the
+asynchronous clear. Nothing is judged before the first fall. A passing run
+ends with ``BENCH PASS``.
+
+================ ========================================================== ===============
+check            a run fails when                                           negative run
+================ ========================================================== ===============
+closed ports     ``s_axis_tready`` or ``m_axis_tvalid`` is high at an edge  ready_reset,
+                 where ``rst_n`` is low or at edges 1 to 3                  valid_reset
+first access     a beat offered in the first cycle after ``rst_n`` rises    late_release
+                 does not transfer at edge 4, unless hold pattern 1 or 3
+                 froze that edge
+waiting beat     a beat offered under flag 32 transfers before the reset    waiting_beat
+egress data      a beat differs from the output file, or arrives where the  speed_reset,
+                 file has ended or expects a reset. Expected packets that   early_strobe,
+                 had not fully arrived when ``rst_n`` fell are skipped up   extra_beat
+                 to the file's reset marker.
+sweep offset     a sweep reset falls at another offset than its word gives  sweep_offset
+sweep coverage   a sweep group misses an offset between 0 and its recorded  sweep_short
+                 length
+watchdog         nothing moves for 20,000 cycles                            missing_beat
+================ ========================================================== ===============
+
+The closed-port check gives ``m_axis_tvalid`` the same window as
+``s_axis_tready``. At edge 3 the synchronized reset is already released,
+but no step can have run by then. The strobes of bit 33 are judged by the
+egress data, because the step count in every result header shows whether a
+strobe was counted. With hold patterns 1 and 3 the interface gives no edge
+for the first transfer, so those resets are judged by the closed ports, the
+egress data and the watchdog only.
+
+``tests/reset/bad.sh`` (``make check-reset-bad``, also in ``make test``)
+builds four copies of the RTL in the build folder, each with one edit made
+by ``sed``, and checks that the copy differs from the RTL by exactly that
+edit. It then runs each bad input and succeeds only if every run fails with
+its own reason. It takes about a minute.
+
+============= ============================================ ===================
+negative run  bad input                                    run
+============= ============================================ ===================
+ready_reset   reset of the ingress ready register removed  reset_traffic
+valid_reset   reset of the egress valid register removed   reset_traffic
+speed_reset   reset of the speed register removed          reset_traffic
+late_release  a third synchronizer stage                   reset_start
+early_strobe  strobes after a reset placed on edge 2       reset_sweep
+              (``+first_strobe_edge=2``)
+sweep_offset  a sweep word that gives offset 4 for a reset reset_bad_offset
+              that falls at offset 5
+sweep_short   the sweep stopped at offset 20               reset_sweep_short
+waiting_beat  flag 32 on a parameter header that the       reset_bad_wait
+              engine is free to take
+extra_beat    the output file without its last result      reset_start
+missing_beat  the output file with its last result twice   reset_start
+============= ============================================ ===================
+
+The last three cases come from ``gen_reset_cases.tcl DIRECTORY -bad``, and
+the two changed output files from ``reset_start`` by the script itself.
+
+Runs
+~~~~
+
+========= ================================================= =================
+run       plusargs                                          start state seed
+========= ================================================= =================
+start_1-8 ``+case=reset_start``, the even ones with         1 to 8
+          ``+bp=20``
+sweep     ``+case=reset_sweep``                             11
+traffic_3 ``+case=reset_traffic +gap=10 +bp=20 +seed=3``    13
+traffic_4 ``+case=reset_traffic +gap=20 +bp=10 +seed=4``    14
+traffic_5 ``+case=reset_traffic +gap=5 +bp=40 +seed=5``     15
+========= ================================================= =================
+
+The table below gives for each item of the reset requirement the run that
+answers it and its result on the current RTL. All twelve runs pass and all
+ten negative runs are rejected.
+
+========================== ================= ================================
+item                       runs              result
+========================== ================= ================================
+minimum length             all               465 resets, each two cycles
+random start state         all               twelve start states, each
+                                             followed by a two-cycle reset
+                                             and results equal to the model
+mid-traffic                traffic_3-5       70 resets a run with packets
+                                             in flight, results pending,
+                                             backpressure and hold
+each cycle of a step       sweep             offsets 0 to 34 of a six-phase
+                                             and 0 to 55 of a nine-phase
+                                             step, each of both machines
+no transfer during reset   all               2,325 samples at low edges and
+                                             edges 1 to 3
+first-cycle access         all               420 beats offered in the first
+                                             cycle after ``rst_n`` rose,
+                                             each taken at edge 4
+strobe and hold in reset   sweep, traffic    175 resets with strobes, 57
+                                             under hold
+========================== ================= ================================
+
+The engine has one clock and one reset, so the requirement's resets
+together and in each cycle of a transfer between clocks have nothing to
+test. The bench runs on the RTL only, never on the netlist, with scan off.
+Resets longer than two cycles are left to the reset case of the main bench
+(2 to 64 cycles). The latched set cannot be told apart from the committed
+set at the ports, because every step latches the committed set, so its
+reset is not checked on its own.
+
 Four-state reset run
 --------------------
 
@@ -603,3 +829,64 @@ Scan flush
 stitched netlist (:doc:`implementation`, Scan chains) and fails where
 a chain breaks. ``make check-scan-bad`` shows that it fails on a broken
 chain. Both passed on the first full pass (``runs/first-pass.rst``).
+
+The shift mode bounds the stream and time-base inputs by the shift period
+alone and takes them off the hold check, because every scan flop then
+loads its scan input. The flush backs that exception by driving all 69
+functional input bits while it shifts:
+
+* each bit of ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+  ``m_axis_tready``, ``tbase_step`` and ``tbase_hold`` is inverted at a
+  random time 10 ps to 1 ns after every rising edge of the 40 ns shift
+  clock;
+* it then takes a random value at a random time between 1 ns after that
+  edge and 10 ps before the next one;
+* the run fails if any bit missed an edge, and it prints the spread of
+  change times (``PASS inputs`` line).
+
+``scan_en`` is held at 1 and ``rst_n`` at 1. ``rst_n`` must not toggle in
+shift, because it clears both reset synchronizer flops directly and both
+are scan flops. Only the synchronized reset is forced inactive by
+``scan_en``. In one run of a copy of the bench with ``rst_n`` toggling
+like the other inputs, chain 5 failed at position 0
+(``reset_synchronizer.stage_second_reg``), so the tester must hold
+``rst_n`` high during shift.
+
+``make check-scan-enable-bad`` ties the scan enable of the input register
+of ``s_axis_tlast`` (``ingress.input_last_q_reg``) to a ``sg13g2_tielo`` in
+a copy of ``4_scan.odb``. The copy is made by
+``tests/scan_flush/tie_scan_enable.tcl``, which first checks that
+``s_axis_tlast`` reaches that register's D pin through combinational cells
+and reads its chain position from the chain list. The target succeeds only
+if the flush fails at that chain and position, the other seven chains pass
+and the inputs toggled.
+
+Results with the toggling inputs, on the current build's databases (wall
+time in minutes and seconds, two runs at a time):
+
+============================== =============== ===================================== ====
+run                            database        result                                time
+============================== =============== ===================================== ====
+``make check-scan``            ``4_scan.odb``  8 chains pass, 76,759 input changes   1:42
+``make check-scan``            ``6_final.odb`` 8 chains pass, 76,759 input changes   1:50
+``make check-scan-bad``        broken copy     chain 3 fails at position 300, 7 pass 1:43
+``make check-scan-enable-bad`` tied copy       chain 2 fails at position 67, 7 pass  1:33
+============================== =============== ===================================== ====
+
+The negative runs print these lines::
+
+  FAIL chain 3: first wrong flop at position 300, gen_lane[2].lane_unit.accumulator_sum[42]_reg
+  FAIL chain 2: first wrong flop at position 67, ingress.input_last_q_reg
+
+The combinational cells have no delay in this run, so it shows that no
+functional input changes the bit that a scan flop loads in shift, at any
+time in the cycle, but it does not measure a hold margin. In the tied copy
+the register is unknown on 611 of the 741 falling edges, because it
+reloads its own start-up X until the ingress ready register
+(``s_axis_tready_reg``, chain 1, position 604) has been flushed. A tied
+scan enable fails the bench with constant inputs too (one run, same chain
+and position), so this negative run shows that the check places a fault at
+its register, not that the toggling is needed to find it. In one further
+run, a copy in which that register's scan enable follows the inverse of
+``s_axis_tvalid`` passed the bench with constant inputs and failed this one
+at chain 2, position 67. That copy is not kept as a target.

@@ -27,7 +27,7 @@ reason = "rst_n asserts asynchronously and is released through the two-stage syn
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift the synchronized reset is forced inactive by scan_en, so rst_n reaches no register clear"
+reason = "in shift the synchronized reset is forced inactive by scan_en, so rst_n clears only the two synchronizer flops, and the tester holds it high"
 
 [[inserted]]
 hold = { scan_en = 0 }
