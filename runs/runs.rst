@@ -32,6 +32,12 @@ second pass, sign-off, 6_eco   d2fd97e sign-off  -0.035   -0.11    0.060  0     
 make signoff, ECO round 1      1c57c5e ECO       -0.208   -4.38    0.031  0        0    -          ``signed-off.rst``
 make signoff, ECO round 2      1c57c5e ECO       -0.151   -1.97    -0.013 0        0    -          ``signed-off.rst``
 make signoff, sign-off         1c57c5e sign-off  +0.008   0.00     0.020  0        0    840,608    ``signed-off.rst``
+committed flow, lane wires     1ff01f3 place     -0.01    -0.01    -      -        -    737,686    ``lane-region.rst``
+committed flow, lane wires     1ff01f3 CTS       -0.002   -0.00    0.034  -        -    834,800    ``lane-region.rst``
+committed flow, lane wires     1ff01f3 trial GRT -0.640   -61.18   -0.002 0        -    -          ``lane-region.rst``
+lane column, lane cores        1ff01f3 place     -0.34    -0.54    -      -        -    752,504    ``lane-region.rst``
+lane column, lane cores        1ff01f3 CTS       -1.930   -11.31   0.032  -        -    854,012    ``lane-region.rst``
+lane column, lane cores        1ff01f3 trial GRT -        -        -      69       -    -          ``lane-region.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
