@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for the chip team that places ``mme`` beside the network
 solver and the simulation time base. The ports and their protocol are in
-:doc:`interface`, and the floorplan in :doc:`floorplan`.
+:doc:`interface`, and the floorplan in :doc:`floorplan`. The figures below
+are those of the signed-off database. A rebuilt layout changes them, and
+the views of each build state their own.
 
 Outline and supplies
 --------------------
@@ -11,11 +13,32 @@ Outline and supplies
 The block is one flat macro with the die given in :doc:`floorplan`. Its
 supply pins are the vertical TopMetal1 straps (VDD and VSS alternating,
 5.0 um wide, every 50.4 um). Nothing of the block is drawn on TopMetal2,
-which belongs to the chip. We assume the chip's TopMetal2 straps cross the
-block's TopMetal1 straps and feed them at the crossings, and the static drop
-of 3% per rail is judged with that assumption. At chip level the drop of the
-chip grid adds to the block's, so the chip budget must leave the block its
-share.
+which belongs to the chip.
+
+The chip feeds the block from its own TopMetal2 straps, which cross the
+TopMetal1 straps and connect to them through TopVia2 at the crossings. The
+chip's straps must reach every TopMetal1 strap of both nets, because the
+block's rails reach the grid only through those straps. The spacing of the
+chip's TopMetal2 lines, including the kit's wide-line rule TM2.bR (5.0 um
+between lines wider than 5.0 um over a parallel run of more than 50 um),
+is for the chip to keep, since the block has no shape on that layer.
+
+The static drop is limited to 3% per rail for block and chip together.
+Sign-off computes the block's part with the chip's TopMetal2 assumed to
+feed every strap at its crossings. The signed-off run measured 0.137% on VDD
+and 0.177% on VSS (2.13 mV), and the release run of sign-off
+(``signoff run signoff/mme.toml --release``) held its recorded figures
+equal (Signed-off run, Sign-off figures). The block therefore takes 0.18%
+of the 3%, and the chip grid must stay within the rest. The share is to be
+taken again from the record of each later release run.
+
+Fill and density
+----------------
+
+The rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` to
+``_8``). The layout carries no metal fill, and sign-off's DRC does not
+check density. Metal and TopMetal fill and the density rules over the
+block's area are left to the chip.
 
 Pins
 ----
@@ -33,20 +56,78 @@ pins                      edge    layer    order
 ========================= ======= ======== ==================================
 
 The solver abuts the west edge, and its pins must follow the same order,
-which ``flow/pin_order.tcl`` gives from north to south.
+which ``flow/pin_order.tcl`` gives from north to south. ``mme_pins.txt``
+gives every pin's centre.
 
-Timing at the boundary
-----------------------
+The LEF carries no antenna figures (no ``ANTENNAGATEAREA`` or
+``ANTENNADIFFAREA`` on any pin), so the chip's router cannot count the
+block's gates and diodes into the wires it draws to the pins. Most pins
+connect to one ``sg13g2_buf_4`` (the netlist has 70 input and 65 output
+port buffers), and ``clk`` goes to the root clock gate. The
+chip's wire to a pin must therefore be checked against the gate area of
+that cell from the kit's LEF, with no diode counted on the block's side.
 
-* One clock, ``clk``: 7.30 ns in function, 40.0 ns in scan shift.
-* The stream ports leave 2.9 ns outside the block for input and output
-  delay, and the time-base inputs 4.0 ns. Every input reaches a register in
-  its first cycle and every output leaves a register.
-* The block's clock insertion delay is at most 2.7 ns. The solver and the
-  time base are built to the same latency, so the port budgets count from
-  the mean clock arrival at the block's registers.
-* ``rst_n`` is asynchronous and is synchronized inside the block. It must be
-  low for at least two cycles.
+Clock
+-----
+
+``clk`` is the only clock, 7.30 ns in function and 40.0 ns in scan shift.
+The block has its own tree. The mean arrival at the block's registers, with
+the sign-off derates of 5% early and late, is:
+
+========== ================= ================================= =================
+corner     mean arrival (ns) register nearest the mean, early   latest register,
+                             and late (ns)                     no derates (ns)
+========== ================= ================================= =================
+slow       2.286             2.138, 2.435                      2.573
+typical    1.475             1.368, 1.582                      1.658
+fast       1.011             0.936, 1.087                      1.148
+========== ================= ================================= =================
+
+The last column is ``make check-clock`` (limit 2.7 ns, skew at most
+0.6 ns). The chip's tree must deliver ``clk`` to the solver's and the time
+base's registers on the block's ports at the block's mean arrival, so the
+block's ``clk`` pin must lead those registers by the mean arrival of each
+corner. A chip tree that differs by some amount moves every port budget
+below by that amount. The timing models give the same insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
+(without derates).
+
+Port budgets
+------------
+
+The budgets are the time outside the block. They count from the clock edge
+at the mean arrival at the block's registers, not from the ``clk`` pin:
+
+====================================== ========= ========= ===================
+ports                                  max (ns)  min (ns)  mode
+====================================== ========= ========= ===================
+``s_axis_tdata``, ``s_axis_tvalid``,   2.9       0.0       function
+``s_axis_tlast``, ``m_axis_tready``
+(input)
+``s_axis_tready``, ``m_axis_*``        2.9       0.0       function
+(output)
+``tbase_step``, ``tbase_hold``         4.0       0.0       function
+``scan_in``, ``scan_out``              1.825     0.0       function
+``scan_in``, ``scan_out``              10.0      0.0       shift
+``rst_n``                              0.0       -         both
+====================================== ========= ========= ===================
+
+``rst_n`` is asynchronous and is synchronized inside the block. Its release
+must reach the two synchronizer flops within one period (7.30 ns in
+function, 40.0 ns in shift), with no hold relation to ``clk``, and it must
+be low for at least two cycles. In shift the stream and time-base ports
+have no budget and are bounded by the shift period alone.
+
+The block's constraints get the mean arrival from the sign-off tool at run
+time, so the hand-off SDC files (``mme_MODE_CORNER.sdc``) carry it as
+numbers, one file for each mode and corner. Each input delay is its
+budget plus the arrival at the register nearest the mean (the late arrival
+for ``-max``, the early one for ``-min``), and each output delay its budget
+less that arrival. For example, the stream inputs at the slow corner have
+``-max`` 5.3354 ns (2.9 + 2.4354) and ``-min`` 2.1375 ns. The header of
+each file names its generator, the register and both arrivals. The files
+use only standard SDC commands on ports and clocks, so they also constrain
+an instance of the timing model.
 
 Hold
 ----
@@ -61,29 +142,83 @@ Test
 ----
 
 Scan shift runs at 25 MHz with ``scan_en`` high, through eight chains from
-``scan_in[i]`` to ``scan_out[i]``. While ``scan_en`` is high the block's
-reset is inactive and the SRAMs are disabled, so their contents survive a
-scan load. The SRAMs' own BIST ports are tied off.
+``scan_in[i]`` to ``scan_out[i]`` (677 flops each, 676 in chain 7). While
+``scan_en`` is high the block's reset is inactive and the SRAMs are
+disabled, so their contents survive a scan load. The SRAMs' own BIST ports
+are tied off. In function ``scan_en`` must be held low, as the function
+constraints assume.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database into
-``build/mme/views``: GDS, abstract LEF, the netlist with and without supply
-pins, the SDC of both modes, the pin list, and the SPEF and Liberty timing
-model of the slow, typical and fast corners, each corner from a session of
-its own. :doc:`implementation` lists them. Two things need the chip team's
-attention:
+``build/mme/views``, after the final timing report
+(``build/mme/reports/final_timing.txt``):
 
-* The SDC of both modes sources the sign-off tool's ``sdc.tcl`` for the
-  mean clock arrival at the block's registers. Without that file, the
-  ``at_mean_arrival`` calls must be replaced by the block's arrival (2.29 ns
-  at the slow corner in the second pass).
-* The timing models leave out the clock port's driving cell, so the chip's
-  own clock driver is counted once.
+=========================== ==================================================
+file                        content
+=========================== ==================================================
+``mme.gds``                 the final layout
+``mme.lef``                 abstract: pins on their layers, supply pins on
+                            TopMetal1, Metal1 to TopMetal1 closed over the
+                            block's shapes
+``mme.v``, ``mme.pg.v``     final netlist without fill, and with supply pins
+``mme_pins.txt``            every signal pin with its edge, layer and centre
+``mme_CORNER.spef``         extracted parasitics of the slow, typical and
+                            fast corners
+``mme_MODE_CORNER.sdc``     standalone constraints of function and shift at
+                            each corner
+``mme_CORNER.lib``          timing model of the function mode at each corner
+=========================== ==================================================
 
-The views written by ``make views`` at commit 1c57c5e come from the
-signed-off database (``runs/signed-off.rst``). Its margins are thin: setup
-+0.008 ns at the slow corner on an SRAM read path, and hold +0.020 ns at the
-fast corner on an SRAM data input. Both paths lie inside the block, so the
-timing models, which describe only the boundary, do not show them.
+The views and the flow's own reports read the kit's installed Liberty
+files: ``sg13g2_stdcell`` revision 0.1.4 (dated 4 November 2025) and
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` revision 1.0.4 (dated 22 February 2023).
+Sign-off reads the copy of the flow scripts' platform instead, whose
+``sg13g2_stdcell`` files are revision 0.1.3 (dated 13 June 2025). That
+copy's SRAM files state the same revision 1.0.4 but differ from the kit's
+in content. On the same database the flow's view is the more pessimistic
+(:doc:`implementation`): the final report reads setup -0.151 ns at the
+slow corner and hold -0.013 ns at the fast corner where sign-off reads
++0.008 and +0.020 ns. Both paths lie inside the block.
+
+A few things need the chip team's attention:
+
+* The timing models are written without any driving cell on their inputs,
+  ``clk`` included, because ``write_timing_model`` counts an input's driver
+  into every arc of that input. The chip's own drivers are then counted
+  once.
+* The models leave the derates out of every arc, so they describe nominal
+  delays. On the derated constraints the slow model reads the worst input
+  setup slack 0.24 ns and the worst input hold slack 0.15 ns higher than the
+  netlist. The chip must apply its own on-chip variation to the model's
+  paths, or time the interface with the netlist and SPEF.
+* The models' arcs have no slew index and are characterized at zero slew
+  on every input.
+* The models list ``VDD`` and ``VSS`` as input pins, not as supply pins.
+
+Rebuilding and checks
+---------------------
+
+================================ =============================================
+target                           what it does
+================================ =============================================
+``make report-final``            worst setup and hold slack and TNS of each
+                                 mode and corner, with the worst input,
+                                 output and internal path and their ends
+``make views``                   every view above, each corner's SPEF, SDC
+                                 and model from sessions of their own
+``make check-views``             reads the netlist, each corner's SPEF and
+                                 SDC in plain OpenSTA and holds every slack
+                                 to the final report within 1 ps, and each
+                                 model to the netlist on nominal delays
+                                 within 50 ps at the ports
+``make check-views-bad``         the same read-back must reject a SPEF copy
+                                 with one net's capacitance scaled
+``make check-view-pins``         every netlist port is a LEF pin on its edge
+                                 and layer and in ``mme_pins.txt``, the models
+                                 have the same pins and directions, and the
+                                 LEF keeps to its layers
+``make check-view-pins-bad``     the same check must reject a LEF copy with
+                                 one pin moved to another edge
+================================ =============================================

@@ -149,42 +149,50 @@ if {$corner eq "common"} {
 
 # CORNER
 # One corner a session, because with several corners loaded the model of
-# the fast corner takes the slow corner's clock-to-output delays.
+# the fast corner takes the slow corner's clock-to-output delays. The
+# parasitics come first, then the hand-off SDC of each mode from them
+# (flow/handoff_sdc.tcl), and the model last, from the function mode's.
+set part [expr {[info exists ::env(VIEW_PART)] ? $::env(VIEW_PART) : ""}]
+if {$part ni {parasitics model}} {
+    error "VIEW_PART must be parasitics or model, not $part"
+}
 load_corners $database [list $corner]
 set spef $view_dir/mme_$corner.spef
-extract_routed_parasitics $view_dir/mme [list $corner]
+if {$part eq "parasitics"} {
+    extract_routed_parasitics $view_dir/mme [list $corner]
+    check_written [list $spef]
+    exit
+}
+read_spef -corner $corner $spef
 
 # MODEL CONSTRAINTS
-# write_timing_model adds the delay of the clock port's driving cell to
-# every arc (0.10 ns at the slow corner), and the chip puts its own driver
-# there. The model therefore reads the function constraints without their
-# set_driving_cell lines. The parasitics are read first, since the SDC
-# picks its reference register from the clock arrivals.
+# write_timing_model counts the delay of an input's driving cell into every
+# arc of that input (0.10 ns on the clock at the slow corner, about 0.03 ns
+# on a data input), and the chip puts its own drivers there. The model
+# therefore reads the hand-off SDC without its set_driving_cell lines,
+# that of the clock port included.
+set handoff $view_dir/mme_func_$corner.sdc
 set model_sdc $build_dir/views_model_func_$corner.sdc
+set text [read_text $handoff]
 set kept {}
-set dropped 0
-foreach line [split [read_text constraints/func.sdc] \n] {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-        if {[string index $line end] eq "\\"} {
-            error "constraints/func.sdc: continued set_driving_cell line"
-        }
-        incr dropped
+set dropped {}
+foreach line [split $text \n] {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> ports]} {
+        lappend dropped {*}$ports
         continue
     }
     if {[string match *set_driving_cell* $line]} {
-        error "constraints/func.sdc: set_driving_cell where it cannot be dropped: $line"
+        error "$handoff: set_driving_cell where it cannot be dropped: $line"
     }
     lappend kept $line
 }
-if {$dropped == 0} {
-    error "constraints/func.sdc has no set_driving_cell line to drop"
+if {![llength $dropped]} {
+    error "$handoff: no set_driving_cell line"
 }
 set file [open $model_sdc w]
-puts $file "# Written by flow/views.tcl from constraints/func.sdc, without its $dropped set_driving_cell lines."
+puts $file "# Written by flow/views.tcl from $handoff, without its set_driving_cell lines."
 puts -nonewline $file [join $kept \n]
 close $file
-
-set ::clock_tree_built 1
 read_constraints $model_sdc
 
 # TIMING MODEL
@@ -203,4 +211,4 @@ if {[llength $missing]} {
 }
 puts "Model: [llength [get_ports *]] ports at the $corner corner"
 
-check_written [list $spef $lib]
+check_written [list $lib]

@@ -1,0 +1,85 @@
+source flow/lib.tcl
+source flow/slacks.tcl
+set mode $::env(READ_MODE)
+set corner $::env(READ_CORNER)
+set view $::env(READ_VIEW)
+if {$mode ni {func shift} || $corner ni {slow typical fast} || $view ni {netlist model}} {
+    error "READ_MODE must be func or shift, READ_CORNER slow, typical or fast, READ_VIEW netlist or model"
+}
+set view_dir $build_dir/views
+set check_dir $build_dir/views_check
+file mkdir $check_dir
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set sdc [setting READ_SDC $view_dir/mme_${mode}_$corner.sdc]
+set spef [setting READ_SPEF $view_dir/mme_$corner.spef]
+set result [setting READ_RESULT $check_dir/${view}_${mode}_$corner.txt]
+set netlist $view_dir/mme.v
+
+# KIT
+# The kit's Liberty of this corner alone, as in the flow. The driving cells
+# of the SDC come from it in the model's session too.
+sta::set_thread_count $thread_count
+define_corners $corner
+foreach library [corner_views $corner] {
+    read_liberty -corner $corner $library
+}
+
+if {$view eq "netlist"} {
+    read_verilog $netlist
+    link_design $design
+    read_parasitics $spef $corner
+    set groups {all input output internal}
+    set source "netlist $netlist parasitics $spef"
+} else {
+    # MODEL
+    # The timing model sits alone in a top module with the block's ports,
+    # whose declarations are taken from the netlist.
+    set model $view_dir/mme_$corner.lib
+    if {![file exists $model]} {
+        error "$model is missing"
+    }
+    read_liberty -corner $corner $model
+    set file [open $netlist]
+    set header ""
+    while {[gets $file line] >= 0 && ![regexp {^\s*(wire|assign)\s} $line]} {
+        append header $line \n
+    }
+    close $file
+    if {![regexp "module $design \\((\[^)\]*)\\);(.*)$" $header -> ports declarations]} {
+        error "$netlist: no port declarations found"
+    }
+    set names [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $ports]
+    set connections {}
+    foreach name $names {
+        lappend connections ".$name\($name\)"
+    }
+    set top ${design}_model
+    set wrapper $check_dir/$top.v
+    set file [open $wrapper w]
+    puts $file "module $top ([join $names {, }]);"
+    puts $file [string trim $declarations]
+    puts $file " $design model ([join $connections {, }]);"
+    puts $file "endmodule"
+    close $file
+    read_verilog $wrapper
+    link_design $top
+    set groups {all input output}
+    set source "model $model"
+}
+
+read_strict_sdc $sdc
+
+# write_timing_model leaves the derates out of every arc, so the model is
+# compared with the netlist on nominal delays, both without derates.
+set derates [setting READ_DERATES 1]
+if {!$derates} {
+    unset_timing_derate
+    append source " without derates"
+}
+write_slacks $result "view $view mode $mode corner $corner $source constraints $sdc" $groups
