@@ -17,12 +17,18 @@ place_inputs := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/lib.tcl flow/place.
 scan_inputs := $(BUILD)/3_place.odb flow/setup.tcl flow/lib.tcl flow/scan.tcl constraints/func.sdc
 cts_inputs := $(BUILD)/4_scan.odb flow/setup.tcl flow/lib.tcl flow/cts.tcl constraints/func.sdc
 route_inputs := $(BUILD)/5_cts.odb flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/func.sdc
-eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/func.sdc
+eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/setup.tcl flow/lib.tcl flow/eco.tcl \
+	flow/probe_antenna.sh constraints/func.sdc
 finish_inputs := $(BUILD)/6_eco.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
-views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/func.sdc
+views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl flow/handoff_sdc.tcl \
+	constraints/func.sdc constraints/shift.sdc
+final_inputs := $(BUILD)/6_final.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef flow/setup.tcl flow/lib.tcl \
+	flow/slacks.tcl flow/report_final.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
-	check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad probe-antenna picture-final signoff views clean FORCE
+	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
+	check-reset check-reset-bad probe-antenna report-lanes report-lanes-bad report-srams picture-final signoff views report-final \
+	check-views check-views-bad check-view-pins check-view-pins-bad clean FORCE
 
 # TESTS
 # The model's checks, the generated cases against their generator, and the
@@ -107,29 +113,62 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 
 $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef: $(BUILD)/6_route.odb
 
-# Two rounds: the second reads the parasitics of the first one's routing.
+# Three rounds of timing repair, each on the parasitics of the one before's
+# routing, then a round of diodes at the gates that the antenna probe lists
+# on round 3's layout. A round that finds nothing to repair keeps the
+# routing.
+PROBE_THREADS ?= 8
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco1.log
-	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco2.log
+	BUILD_DIR=$(BUILD) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco3.log
+	flow/probe_antenna.sh $(BUILD)/6_eco3.gds mme $(BUILD)/probe_eco3 $(PROBE_THREADS) 2>&1 | tee $(LOGS)/6_eco_probe.log
+	BUILD_DIR=$(BUILD) ECO_ROUND=4 ANTENNA_SUMMARY=$(BUILD)/probe_eco3/summary.txt $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(LOGS)/6_eco.log
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	klayout -b -rd gds=$@ -r flow/check_topmetal2.py
 
+$(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef: $(BUILD)/6_eco.odb
+
 $(BUILD)/6_final.odb: $(BUILD)/6_final.gds
+
+# FINAL TIMING
+# Each mode and corner of the final layout from a session of its own, on the
+# ECO's SPEF files (typical extracted in its session), then one table.
+REPORTS := $(BUILD)/reports
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+FINAL_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+report-final: $(REPORTS)/final_timing.txt
+
+$(STAMPS)/final.sha256: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(final_inputs),openroad -version)
+
+$(REPORTS)/final_timing_%.txt: $(STAMPS)/final.sha256
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) FINAL_MODE=$(word 1,$(subst _, ,$*)) FINAL_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) flow/report_final.tcl 2>&1 | tee $(LOGS)/final_timing_$*.log
+
+$(REPORTS)/final_timing.txt: $(foreach run,$(FINAL_RUNS),$(REPORTS)/final_timing_$(run).txt) flow/timing_table.py
+	python3 flow/timing_table.py table $@ $(filter-out %.py,$^)
 
 # VIEWS
 # The abstract, the netlists and the pin order come from one session, and
-# each corner's SPEF and timing model from a session of its own, because a
-# session with several corners gives the fast model the slow delays.
+# each corner's SPEF, hand-off SDC of each mode and timing model from
+# sessions of their own, because a session with several corners gives the
+# fast model the slow delays. The hand-off SDC holds the port budgets as
+# numbers, so the chip team needs no sign-off procedures to read it.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
 
-views: $(VIEWS)/mme.gds $(VIEWS)/mme.lef $(VIEWS)/mme.v $(VIEWS)/mme.pg.v $(VIEWS)/mme_pins.txt \
-	$(VIEWS)/mme_func.sdc $(VIEWS)/mme_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib $(VIEWS)/mme_$(corner).spef)
+views: $(REPORTS)/final_timing.txt $(VIEWS)/mme.gds $(VIEWS)/mme.lef $(VIEWS)/mme.v $(VIEWS)/mme.pg.v $(VIEWS)/mme_pins.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib $(VIEWS)/mme_$(corner).spef \
+		$(foreach mode,$(VIEW_MODES),$(VIEWS)/mme_$(mode)_$(corner).sdc))
+	@rm -f $(VIEWS)/mme_func.sdc $(VIEWS)/mme_shift.sdc
 
 $(STAMPS)/views.sha256: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(views_inputs),openroad -version)
@@ -138,17 +177,87 @@ $(VIEWS)/mme.lef $(VIEWS)/mme.v $(VIEWS)/mme.pg.v $(VIEWS)/mme_pins.txt &: $(STA
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_common.log
 
-$(VIEWS)/mme_%.lib $(VIEWS)/mme_%.spef: $(STAMPS)/views.sha256
+$(VIEWS)/mme_%.spef: $(STAMPS)/views.sha256
 	@mkdir -p $(LOGS)
-	BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	BUILD_DIR=$(BUILD) VIEW_CORNER=$* VIEW_PART=parasitics $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/mme_func_%.sdc: $(VIEWS)/mme_%.spef
+	BUILD_DIR=$(BUILD) VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/views_func_$*.log
+
+$(VIEWS)/mme_shift_%.sdc: $(VIEWS)/mme_%.spef
+	BUILD_DIR=$(BUILD) VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/views_shift_$*.log
+
+$(VIEWS)/mme_%.lib: $(VIEWS)/mme_%.spef $(VIEWS)/mme_func_%.sdc
+	BUILD_DIR=$(BUILD) VIEW_CORNER=$* VIEW_PART=model $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*_model.log
 
 $(VIEWS)/mme.gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/mme_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# READ-BACK
+# In plain OpenSTA, one session a mode and corner: the netlist with the
+# corner's SPEF and hand-off SDC must give the final report's slacks within
+# 1 ps (TNS within 5 ps, from budgets rounded to 0.1 ps). The timing model
+# leaves the derates out of its arcs, so it is held to the netlist on
+# nominal delays, within 50 ps at the ports: its arcs are characterized at
+# a clock and data slew of zero and have no slew index.
+STA := sta -no_init -no_splash -exit
+VIEW_CHECK := $(BUILD)/views_check
+VIEW_TOLERANCE := 0.001
+MODEL_TOLERANCE := 0.050
+check-views: views
+	@mkdir -p $(VIEW_CHECK)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		for mode in $(VIEW_MODES); do \
+			echo "== netlist $$mode $$corner"; \
+			BUILD_DIR=$(BUILD) READ_VIEW=netlist READ_MODE=$$mode READ_CORNER=$$corner $(STA) flow/read_back.tcl \
+				> $(VIEW_CHECK)/netlist_$${mode}_$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/netlist_$${mode}_$$corner.log; status=1; continue; }; \
+			python3 flow/timing_table.py compare $(REPORTS)/final_timing_$${mode}_$$corner.txt \
+				$(VIEW_CHECK)/netlist_$${mode}_$$corner.txt --tolerance $(VIEW_TOLERANCE) || status=1; \
+		done; \
+		echo "== model func $$corner, nominal"; \
+		for view in netlist model; do \
+			BUILD_DIR=$(BUILD) READ_VIEW=$$view READ_MODE=func READ_CORNER=$$corner READ_DERATES=0 \
+				READ_RESULT=$(VIEW_CHECK)/nominal_$${view}_func_$$corner.txt $(STA) flow/read_back.tcl \
+				> $(VIEW_CHECK)/nominal_$${view}_func_$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/nominal_$${view}_func_$$corner.log; status=1; }; \
+		done; \
+		python3 flow/timing_table.py compare $(VIEW_CHECK)/nominal_netlist_func_$$corner.txt \
+			$(VIEW_CHECK)/nominal_model_func_$$corner.txt --tolerance $(MODEL_TOLERANCE) --groups input output || status=1; \
+	done; exit $$status
+
+# The read-back must reject a copy of the slow SPEF in which the net of the
+# worst output path carries ten times its capacitance, and name that path.
+VIEW_BAD := $(VIEW_CHECK)/bad
+check-views-bad: views
+	@mkdir -p $(VIEW_BAD)
+	python3 tests/views_bad/scale_net.py $(VIEWS)/mme_slow.spef $(VIEW_BAD)/mme_slow.spef \
+		$$(awk '$$1 == "setup" && $$2 == "output" {print $$NF}' $(REPORTS)/final_timing_func_slow.txt) 10
+	BUILD_DIR=$(BUILD) READ_VIEW=netlist READ_MODE=func READ_CORNER=slow READ_SPEF=$(VIEW_BAD)/mme_slow.spef \
+		READ_RESULT=$(VIEW_BAD)/netlist_func_slow.txt $(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back.log 2>&1
+	@if python3 flow/timing_table.py compare $(REPORTS)/final_timing_func_slow.txt $(VIEW_BAD)/netlist_func_slow.txt \
+		--tolerance $(VIEW_TOLERANCE) > $(VIEW_BAD)/compare.log; then \
+		cat $(VIEW_BAD)/compare.log; echo "check-views-bad: the scaled net passed"; exit 1; fi
+	@grep "^FAIL setup output" $(VIEW_BAD)/compare.log
+	@echo "check-views-bad: the scaled net was rejected"
+
+# PINS
+# Every port of the netlist must be a pin of the abstract on its edge and
+# layer and a line of the pin order, with the same pins and directions in
+# each timing model, and the abstract must keep to its layers.
+check-view-pins: views
+	python3 flow/check_view_pins.py $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib)
+
+# The check must reject a copy of the abstract with the first pin of the west
+# edge moved to the north edge, and name that pin.
+PINS_BAD := $(VIEW_CHECK)/pins_bad
+check-view-pins-bad: views
+	@mkdir -p $(PINS_BAD)
+	python3 tests/views_bad/move_pin.py $(VIEWS)/mme.lef $(VIEWS)/mme_pins.txt $(PINS_BAD)/mme.lef > $(PINS_BAD)/move.log
+	@if python3 flow/check_view_pins.py --lef $(PINS_BAD)/mme.lef $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib) \
+		> $(PINS_BAD)/check.log 2>&1; then \
+		cat $(PINS_BAD)/check.log; echo "check-view-pins-bad: the moved pin passed"; exit 1; fi
+	@grep "^FAIL " $(PINS_BAD)/check.log | grep -F "$$(cat $(PINS_BAD)/move.log) is on the north edge"
+	@echo "check-view-pins-bad: the moved pin was rejected"
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
@@ -176,6 +285,17 @@ check-reset-x:
 check-reset-x-bad:
 	tests/reset_x/bad.sh build/reset_x/bad
 
+# Two-cycle resets on the RTL in Verilator from random start states, with
+# expectations from the reference model.
+check-reset:
+	tests/reset/run.sh build/reset
+
+# The reset bench must reject RTL copies with a reset removed or the
+# release one edge late, and cases that break its own rules, each with
+# its reason.
+check-reset-bad:
+	tests/reset/bad.sh build/reset/bad
+
 # Every chain of the scan netlist is shifted in Icarus with the kit's cell
 # models. SCAN_DB may name a later database with the same chains.
 SCAN_DB ?= $(BUILD)/4_scan.odb
@@ -194,6 +314,36 @@ check-scan-bad: $(BUILD)/4_scan.odb
 	@grep -q "^FAIL chain 3: first wrong flop at position 300," $(SCAN_FLUSH)/bad/simulation.log
 	@test "$$(grep -c '^PASS chain' $(SCAN_FLUSH)/bad/simulation.log)" = 7
 	@echo "check-scan-bad: the broken chain was rejected at its break"
+
+# The flush must also reject a copy in which the input register of
+# s_axis_tlast has its scan enable tied low, and place the fault at that
+# register's chain position.
+check-scan-enable-bad: $(BUILD)/4_scan.odb
+	@mkdir -p $(SCAN_FLUSH)/enable_bad
+	SCAN_DB=$(BUILD)/4_scan.odb SCAN_CHAINS=$(BUILD)/4_scan_chains.txt BROKEN_DB=$(SCAN_FLUSH)/enable_bad/4_scan_tied.odb \
+		$(OPENROAD) tests/scan_flush/tie_scan_enable.tcl > $(SCAN_FLUSH)/enable_bad/tie.log 2>&1
+	@grep "^Tied low" $(SCAN_FLUSH)/enable_bad/tie.log
+	@if tests/scan_flush/run.sh $(SCAN_FLUSH)/enable_bad/4_scan_tied.odb $(BUILD)/4_scan_chains.txt $(SCAN_FLUSH)/enable_bad; then \
+		echo "check-scan-enable-bad: the flush passed a tied scan enable"; exit 1; fi
+	@read chain position < <(sed -n 's/^Tied low: chain \([0-9]*\) position \([0-9]*\) .*/\1 \2/p' $(SCAN_FLUSH)/enable_bad/tie.log); \
+		test -n "$$position" && grep -q "^FAIL chain $$chain: first wrong flop at position $$position," $(SCAN_FLUSH)/enable_bad/simulation.log
+	@test "$$(grep -c '^PASS chain' $(SCAN_FLUSH)/enable_bad/simulation.log)" = 7
+	@grep -q "^PASS inputs" $(SCAN_FLUSH)/enable_bad/simulation.log
+	@echo "check-scan-enable-bad: the tied scan enable was rejected at its register"
+
+# The flush must also reject a copy whose scan enable at that register
+# follows the inverse of s_axis_tvalid, which a flush with the functional
+# inputs held at 0 passes.
+check-scan-toggle-bad: $(BUILD)/4_scan.odb
+	@mkdir -p $(SCAN_FLUSH)/toggle_bad
+	SCAN_DB=$(BUILD)/4_scan.odb SCAN_CHAINS=$(BUILD)/4_scan_chains.txt BROKEN_DB=$(SCAN_FLUSH)/toggle_bad/4_scan_gated.odb \
+		SCAN_ENABLE_FROM=s_axis_tvalid $(OPENROAD) tests/scan_flush/tie_scan_enable.tcl > $(SCAN_FLUSH)/toggle_bad/gate.log 2>&1
+	@grep "^Gated by" $(SCAN_FLUSH)/toggle_bad/gate.log
+	@if tests/scan_flush/run.sh $(SCAN_FLUSH)/toggle_bad/4_scan_gated.odb $(BUILD)/4_scan_chains.txt $(SCAN_FLUSH)/toggle_bad; then \
+		echo "check-scan-toggle-bad: the flush passed a scan enable gated by an input"; exit 1; fi
+	@read chain position < <(sed -n 's/^Gated by [^:]*: chain \([0-9]*\) position \([0-9]*\) .*/\1 \2/p' $(SCAN_FLUSH)/toggle_bad/gate.log); \
+		test -n "$$position" && grep -q "^FAIL chain $$chain: first wrong flop at position $$position," $(SCAN_FLUSH)/toggle_bad/simulation.log
+	@echo "check-scan-toggle-bad: the gated scan enable was rejected at its register"
 
 # Insertion delay and skew at every register and SRAM clock pin, one
 # corner a session. CLOCK_DB may name the clock-tree database.
@@ -238,6 +388,31 @@ check-gds-bad: $(BUILD)/6_final.gds
 probe-antenna: $(BUILD)/6_final.gds
 	flow/probe_antenna.sh $(BUILD)/6_final.gds mme $(BUILD)/probe_antenna 4
 
+# LANE WIRES
+# Wire length of the broadcast, hold and lane result nets and the box of
+# every lane on LANES_DB, from the pins and, once routed globally, from the
+# guides.
+LANES_DB ?= $(BUILD)/3_place.odb
+report-lanes: $(LANES_DB)
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) LANES_DB=$(LANES_DB) LANES_REPORT=$(BUILD)/reports/lanes_$(basename $(notdir $(LANES_DB))).txt \
+		$(OPENROAD) flow/report_lanes.tcl 2>&1 | tee $(LOGS)/report_lanes.log
+
+# The report must refuse the unplaced floorplan database.
+report-lanes-bad: $(BUILD)/2_floorplan.odb
+	@mkdir -p $(LOGS)
+	@if BUILD_DIR=$(BUILD) LANES_DB=$(BUILD)/2_floorplan.odb LANES_REPORT=$(BUILD)/reports/lanes_bad.txt \
+		$(OPENROAD) flow/report_lanes.tcl > $(LOGS)/report_lanes_bad.log 2>&1; then \
+		echo "report-lanes-bad: the report measured an unplaced database"; exit 1; fi
+	@grep "cells of .* are not placed" $(LOGS)/report_lanes_bad.log
+	@echo "report-lanes-bad: the unplaced database was refused"
+
+# The worst SRAM read path and the worst setup and hold at the SRAM inputs,
+# at each repair corner of the final layout.
+report-srams: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(OPENROAD) flow/report_srams.tcl 2>&1 | tee $(LOGS)/report_srams.log
+
 # PICTURE
 # The layout picture of the placed block for the README, drawn offscreen.
 picture: $(BUILD)/3_place.odb
@@ -259,8 +434,9 @@ SIGNOFF_OUT := build/signoff/mme
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-clock check-clock-bad check-gds check-gds-bad \
-		check-reset-x check-reset-x-bad probe-antenna; do \
+	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad \
+		check-reset-x check-reset-x-bad check-reset check-reset-bad check-views check-views-bad check-view-pins check-view-pins-bad \
+		probe-antenna; do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/6_final.odb > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS $$check" || { echo "FAIL $$check (log: $(LOGS)/$$check.log)"; status=1; }; \

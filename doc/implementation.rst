@@ -45,12 +45,12 @@ flop. ``make check-scan-bad`` feeds position 300 of chain 3 from position
 Clock tree
 ----------
 
-``clk`` enters at the middle of the north edge and drives the port
-registers of ``tbase_hold`` and ``tbase_step``, the reset synchronizer and
-the root clock gate. The tree is built below the root gate's output.
+``clk`` enters at the middle of the north edge and drives the root clock
+gate and a branch for the three free-running registers (the ``tbase_hold``
+port register and both stages of the reset synchronizer). The tree is built
+below the root gate's output.
 
-* Buffers ``sg13g2_buf_4``, ``_8`` and ``_16``, a ``sg13g2_buf_16`` at the
-  root.
+* Buffers ``sg13g2_buf_4``, ``_8`` and ``_16``.
 * Leaf clusters of at most eight sinks and 60 um in diameter, because the
   kit's fanout limit of 8 holds on clock nets too.
 * A repeater every 200 um on the branches. With 100 um the tree met the
@@ -58,15 +58,54 @@ the root clock gate. The tree is built below the root gate's output.
   (``runs/backend-bringup.rst``).
 * Clock nets route on Metal4 and Metal5.
 
+Free-running registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The free-running registers are taken off ``clk`` before the tree is built.
+Left on it, the tree builder balanced them against the gated tree with 21
+``sg13g2_buf_16`` delay buffers in series, the longest chain of the block
+and one on which the hold of the reset release depends. After the build
+they hang on a ``sg13g2_buf_4`` beside them, fed from ``clk`` through a
+short chain of the kit's delay cells. The chain is chosen by measurement at
+the slow corner: ``sg13g2_dlygate4sd3_1`` cells are added until the branch
+passes the median register arrival, and the last one is tried again as an
+``sg13g2_dlygate4sd1_1`` and an ``sg13g2_dlygate4sd2_1``. The branch aims at
+the median because the hold register faces a port, and sign-off holds port
+registers within 300 ps of the mean arrival at every corner.
+
+SRAM clocks
+~~~~~~~~~~~
+
 The tree builder gives macros a tree of their own and balances it against
 the registers only at the root. The SRAM clock pins are therefore taken off
 the root gate's net before the tree is built. Afterwards each SRAM gets a
 ``sg13g2_buf_8`` beside its clock pin, in its channel, and that buffer is
-tapped from the register tree. The tap is chosen by measurement: up to
-eight nets from the nearest register leaf toward the root are tried, and
-the SRAM keeps the one that brings its pin closest to the median register
-arrival at the slow corner. Nets below the other clock gates are never
+tapped from the register tree. Nets below the other clock gates are never
 used, since their enables would gate the SRAM.
+
+The SRAMs are clocked early on purpose. Their read path and the hold at
+their inputs bind, while their input setup has slack to spare:
+
+* A read launches at the SRAM clock pin (5.46 ns clock to output at the
+  slow corner) and is captured by a register. Every picosecond that the
+  SRAM clock arrives before the register clock is setup slack on the read
+  path.
+* The address, data, mask and enables are launched by registers and
+  captured at the SRAM, so an early SRAM clock gives their hold the same
+  amount and takes it from their setup. On the layout signed off at commit
+  1c57c5e the least setup slack at an SRAM input was 2.04 ns (``A_BM``,
+  from ``mask_low_q``), against 5.46 ns of read path, so the inputs allow
+  a lead of about 2 ns.
+* The skew limit of 0.6 ns holds over registers and SRAMs together, so an
+  SRAM may arrive at most 0.6 ns before the latest register. We keep 0.12
+  ns of that for the routed wires, since the SRAM pins arrived up to 0.10
+  ns later after routing than the tree stage estimated in the signed-off
+  run.
+
+The skew limit therefore binds, and each SRAM keeps the earliest tap whose
+estimated arrival is no more than 0.48 ns before the latest register,
+trying up to eight nets from its nearest register leaf toward the root.
+The chosen taps are in ``build/mme/reports/cts_sram_leaves.txt``.
 
 ``make check-clock`` reads the arrival at every register and SRAM clock
 pin on the final layout with extracted parasitics, one corner a session,
@@ -140,29 +179,42 @@ placement looked at.
 ECO on the routed block
 -----------------------
 
-``flow/eco.tcl`` repairs what is left after detailed routing, in two
-rounds that ``make eco`` runs one after the other. Round 1 reads the
-routing stage's database and extracted parasitics (``6_route``) and writes
-``6_eco1``; round 2 reads ``6_eco1`` with the parasitics extracted from its
-routing and writes ``6_eco``. The SPEF files carry the capacitance times
+``flow/eco.tcl`` repairs what is left after detailed routing, in four
+rounds that ``make eco`` runs one after the other. Rounds 1 to 3 repair
+timing. Each reads the database and the extracted parasitics of the one
+before (``6_route``, ``6_eco1``, ``6_eco2``) and writes its own
+(``6_eco1`` to ``6_eco3``). The SPEF files carry the capacitance times
 1.12 at the slow corner and 0.88 at the fast one, as sign-off takes them.
-Round 2 exists because round 1 can only estimate the wires of the nets it
-changes: its own estimate ended at +0.001 ns of setup, and the same
-database read -0.263 ns once routed and extracted.
+A round only estimates the wires of the nets it changes: in the run of
+commit 1c57c5e round 1 ended at +0.001 ns of setup in its own estimate and
+at -0.208 ns once routed and extracted, so the next round starts from the
+extracted wires. A round that finds nothing to repair keeps the routing.
 
-Each round, in this order:
+Each timing round, in this order:
 
+* in rounds 2 and 3, on the paths that still fail, the single buffers in
+  series behind a buffer of at least their size are taken out, and one
+  ``sg13g2_buf_4`` is put after each driver that has no larger size and an
+  output slew over 0.5 ns (an ``sg13g2_xor2_1`` driving 48 fF at 0.74 ns
+  was the last 0.26 ns of a worst path);
 * setup without margin, by sizing and pin swaps only;
-* in round 2, one ``sg13g2_buf_4`` after each driver on a still failing
-  path that has no larger size and an output slew over 0.5 ns (an
-  ``sg13g2_xor2_1`` driving 48 fF at 0.74 ns was the last 0.26 ns of the
-  worst path), then sizing again;
-* hold at the slow and fast corners with a margin of 0.03 ns;
+* hold with a margin of 0.03 ns;
 * the driver of every net over its load limit, or over 2.0 ns of slew
   (80% of the kit's 2.507 ns), sized up within its family, for example
   ``sg13g2_nor4_1`` to ``sg13g2_nor4_2``. The margin is there because a
   450 um net of a ``sg13g2_nor4_1`` went from under the limit to 2.77 ns
   when the ECO routed other nets beside it (coupling 30 to 49 fF).
+
+Repair works on four corners, the kit's slow and fast views and the flow
+scripts' platform copies of the cell views that sign-off reads
+(``slow_platform``, ``fast_platform``), from the clock tree on. The kit's
+views are revision 0.1.4, the platform's 0.1.3. They differ in about 1,800
+lines of delay tables and in the capacitance ranges of about 200 pins, and
+on the layout of commit 1c57c5e the kit's view read setup 0.159 ns worse
+and fast hold 0.033 ns worse than sign-off. The SRAM views of both
+revisions differ only in the output load limit, which the platform copy
+gives as 6.4e-14 in picofarads (repair_design stops on it, RSZ-0169), so
+the platform corners read the kit's SRAM views.
 
 Larger setup and hold margins (0.05 and 0.10 ns) in a single round changed
 three times the cells and five times the nets, and the detailed route took
@@ -171,9 +223,9 @@ three times the cells and five times the nets, and the detailed route took
 * The unchanged cells are locked while the new and resized ones are
   legalized. The resizer's own buffering stops on the routed block
   (RSZ-0074: no tree from the global routes), hence the single buffers
-  above, and buffer removal crashed it.
+  above, and buffer removal crashed it, so buffers are taken out by hand.
 * ``repair_design`` is left out, because it counts antenna diodes as fanout
-  and split routed nets that meet the limit without them; the family
+  and split routed nets that meet the limit without them. The family
   sizing above takes its place for slew and load.
 * Extraction in the same session leaves diagonal patches on the wires that
   the detailed router refuses (DRT-1010), so each round reads the SPEF
@@ -181,20 +233,18 @@ three times the cells and five times the nets, and the detailed route took
 
 Every net whose pins changed, or whose cells moved or changed size, loses
 its wires, and the incremental global and detailed routes connect them
-again. Up to three rounds of antenna repair follow. A round that changes
-nothing keeps the routing as it is. In the signed-off run
-(``runs/signed-off.rst``) round 1 changed 350 cells and 872 nets (349 s of
-detailed routing), and round 2 took out 23 buffers, added 7 and changed 29
-cells and 211 nets (261 s).
+again. Up to three rounds of antenna repair follow.
 
-The flow reads the kit's Liberty files (revision 0.1.4 of the standard
-cells), while the sign-off tool reads the copy of the flow scripts'
-platform (revision 0.1.3). The two differ in about 1,800 lines of delay
-tables and in the capacitance ranges of about 200 pins. On the same database and SPEF the flow reads setup at the slow
-corner up to about 0.23 ns worse than sign-off (-0.263 against -0.035 ns on
-the worst path of the second pass), so repair in the flow's view leaves
-margin in sign-off's, and a path that the flow cannot close can still pass
-there.
+Round 4 adds diodes only. ``check_antennas`` credits a gate's net with its
+driver's diffusion on every layer, while the kit's deck, run without its
+diode credit (``flow/probe_antenna.sh``), counts the metal up to the layer
+where the driver joins. On the layout of commit 1c57c5e that deck listed six
+gates on three nets at ratios of 200.2 to 200.7 against 200, which
+``check_antennas`` and sign-off passed. Round 3's layout is therefore
+streamed and run through that deck, and each cell under a listed gate gets
+an ``sg13g2_antennanp`` on every input net, placed beside it. On the layout
+of commit 1c57c5e this added 9 diodes for the 3 listed cells, and the deck
+then listed none.
 
 Finish
 ------
@@ -223,20 +273,42 @@ file                               content
 ``mme.v``, ``mme.pg.v``            final netlist without fill, and with
                                    supply pins
 ``mme_pins.txt``                   every port with its edge, layer and centre
-``mme_func.sdc``, ``mme_shift.sdc`` the constraints of both modes
 ``mme_CORNER.spef``                extracted parasitics, slow, typical, fast
+``mme_MODE_CORNER.sdc``            standalone constraints of each mode and
+                                   corner, port budgets as numbers
 ``mme_CORNER.lib``                 timing model of the function mode
 ================================== ==========================================
 
-Each corner's SPEF and timing model come from a session with that corner
-alone. A session with several corners gives the fast model the slow
-corner's clock-to-output, which hides hold misses at the chip. The model is
-written from the function-mode SDC without its driving cells, because
-``write_timing_model`` would count the clock port's driver into every arc
-(0.10 ns at the slow corner). The kit has one set of extraction rules,
-nominal only, so the slow SPEF carries its capacitance times 1.12 and the
-fast one times 0.88, as sign-off takes them.
+Each corner's SPEF, hand-off SDC and timing model come from sessions with
+that corner alone. A session with several corners gives the fast model the
+slow corner's clock-to-output, which hides hold misses at the chip. The kit
+has one set of extraction rules, nominal only, so the slow SPEF carries its
+capacitance times 1.12 and the fast one times 0.88, as sign-off takes them.
 
-The handed-off SDC sources the sign-off tool's ``sdc.tcl`` for the mean
-clock arrival, so the chip team needs that file or must replace the
-``at_mean_arrival`` calls with the block's arrival.
+``flow/handoff_sdc.tcl`` reads the constraints of one mode on the final
+database and that corner's SPEF, writes them back with ``write_sdc``, and
+replaces every delay that counts from a reference register with a number:
+the budget plus that register's late arrival for ``-max`` and early arrival
+for ``-min`` (less it for an output delay). It also restores the cell and
+net derates that ``write_sdc`` folds into one command. The result needs no
+sign-off procedure, and ``make check-views`` shows that it gives the same
+slacks as the constraints themselves.
+
+The model is written from the function mode's hand-off SDC without its
+driving cells, because ``write_timing_model`` counts an input's driver into
+every arc of that input (0.10 ns on the clock at the slow corner, about
+0.03 ns on a data input). It also leaves the derates out of its arcs, so
+the model is nominal. :doc:`integration` gives what that means for the
+chip.
+
+Final timing
+------------
+
+``make report-final`` times the final database in each mode and corner, one
+session each (``flow/report_final.tcl``), on the ECO's SPEF files of the
+slow and fast corners and a typical extraction made in the session. For
+setup and hold it lists WNS and TNS and the worst path from the inputs, to
+the outputs and between registers (SRAMs included) with its ends, and
+``flow/timing_table.py`` gathers them in ``build/mme/reports/final_timing.txt``.
+A missing SPEF, a driver without parasitics, a warning while the SDC is
+read or a group without a path fails the report.

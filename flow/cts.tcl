@@ -1,6 +1,6 @@
 source flow/lib.tcl
 file mkdir $report_dir
-set corners {slow fast}
+set corners $repair_corners
 load_corners $build_dir/4_scan.odb $corners
 read_constraints constraints/func.sdc
 set_wire_parasitics
@@ -33,6 +33,23 @@ foreach sram $srams {
     }
     $pin disconnect
 }
+
+# FREE-RUNNING REGISTERS
+# The hold register and the reset synchronizer are clocked ahead of the root
+# gate. Left on clk, they were balanced to the gated tree by a chain of 21
+# sg13g2_buf_16 delay buffers. They are taken off for the build and get a
+# branch of their own below.
+set free_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $root_gate} continue
+    if {![string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+        error "[$inst getName] on clk is neither the root gate nor a register"
+    }
+    lappend free_pins $iterm
+    $iterm disconnect
+}
+puts "Free-running registers: [llength $free_pins] taken off clk"
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
@@ -209,10 +226,12 @@ proc pin_buffer {name master pin} {
 
 # The tap is chosen by measurement. Every net from the nearest register
 # leaf up to the root gate's net that has room under the fanout limit is
-# tried in turn, and the SRAM keeps the one that brings its pin closest to
-# the median register arrival. A tap one level above the nearest leaf put
-# an SRAM 0.15 ns after the latest register on another placement, because
-# that leaf lay 790 um away.
+# tried in turn. The SRAMs are clocked early on purpose, because their read
+# path (5.46 ns clock to output at the slow corner) and the hold at their
+# inputs bind, while their input setup has 2 ns to spare. How early is
+# bounded by the 0.6 ns skew limit over registers and SRAMs together, less
+# a guard of 0.12 ns for the routed wires: each SRAM keeps the earliest tap
+# that arrives no more than 0.48 ns before the latest register.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -222,10 +241,14 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set latest [lindex $arrivals end]
+set sram_lead 0.48
+set target [expr {$latest - $sram_lead}]
 
 set file [open $report_dir/cts_sram_leaves.txt w]
-puts $file [format "median register arrival %.3f ns, slow corner, derated" $target]
+puts $file [format "registers: median %.3f ns, latest %.3f ns, SRAM target %.3f ns, slow corner, derated" \
+    $median $latest $target]
 set index 0
 foreach sram $srams {
     set pin [$sram findITerm A_CLK]
@@ -263,23 +286,126 @@ foreach sram $srams {
     $pin connect $net
     set input [$buffer findITerm A]
     set best NULL
+    set tried 0
     foreach candidate $candidates {
         $input connect $candidate
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
-        if {$best eq "NULL" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        $input disconnect
+        incr tried
+        if {$best eq "NULL" || ($arrival >= $target && ($best_arrival < $target || $arrival < $best_arrival))
+            || ($arrival < $target && $best_arrival < $target && $arrival > $best_arrival)} {
             set best $candidate
             set best_arrival $arrival
         }
-        $input disconnect
+        # Taps further up arrive earlier still.
+        if {$arrival < $target && $best_arrival >= $target} break
     }
     $input connect $best
-    puts $file [format "%-50s from %-38s %.3f ns, %d taps tried, leaf %6.1f um away" \
-        [$sram getName] [$best getName] $best_arrival [llength $candidates] [microns $leaf_distance]]
+    puts $file [format "%-50s from %-38s %.3f ns, %d of %d taps tried, leaf %6.1f um away" \
+        [$sram getName] [$best getName] $best_arrival $tried [llength $candidates] [microns $leaf_distance]]
     incr index
 }
 close $file
 puts [exec cat $report_dir/cts_sram_leaves.txt]
+
+# FREE-RUNNING BRANCH
+# The free-running registers hang on a buffer beside them, fed from clk
+# through a short chain of delay cells. The chain is chosen by measurement
+# to bring them closest to the median register arrival, since the hold
+# register faces a port and sign-off holds such registers within 300 ps of
+# the mean arrival at every corner.
+set free_x 0
+set free_y 0
+foreach iterm $free_pins {
+    lassign [pin_centre $iterm] x y
+    incr free_x $x
+    incr free_y $y
+}
+set free_x [expr {$free_x / [llength $free_pins]}]
+set free_y [expr {$free_y / [llength $free_pins]}]
+set free_net [odb::dbNet_create $block free_clock]
+$free_net setSigType CLOCK
+foreach iterm $free_pins {
+    $iterm connect $free_net
+}
+set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] free_clock_buffer]
+$free_buffer setLocation $free_x $free_y
+$free_buffer setPlacementStatus PLACED
+[$free_buffer findITerm X] connect $free_net
+set free_sinks {}
+foreach iterm $free_pins {
+    lappend free_sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc free_arrival {} {
+    set latest 0.0
+    foreach pin $::free_sinks {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc build_delay_chain {cells} {
+    global block clock_net free_buffer free_x free_y
+    set net $clock_net
+    set index 0
+    foreach master $cells {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "free_clock_delay_$index"]
+        $cell setLocation $free_x $free_y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block "free_clock_delay_$index"]
+        $net setSigType CLOCK
+        [$cell findITerm X] connect $net
+        incr index
+    }
+    [$free_buffer findITerm A] connect $net
+}
+
+proc remove_delay_chain {} {
+    global block free_buffer
+    [$free_buffer findITerm A] disconnect
+    for {set index 0} {[set cell [$block findInst "free_clock_delay_$index"]] ne "NULL"} {incr index} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy [$block findNet "free_clock_delay_$index"]
+    }
+}
+
+# Long delay cells are added until the branch passes the median, and the
+# last one is then tried with each shorter delay cell in its place.
+proc try_delay_chain {chain} {
+    global best_chain best_arrival median tried
+    build_delay_chain $chain
+    estimate_parasitics -placement
+    set arrival [free_arrival]
+    remove_delay_chain
+    incr tried
+    if {$best_arrival < 0 || abs($arrival - $median) < abs($best_arrival - $median)} {
+        set best_chain $chain
+        set best_arrival $arrival
+    }
+    return $arrival
+}
+set best_chain {}
+set best_arrival -1
+set tried 0
+set long 0
+while {[try_delay_chain [lrepeat $long sg13g2_dlygate4sd3_1]] < $median && $long < 8} {
+    incr long
+}
+if {$long > 0} {
+    foreach tail {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+        try_delay_chain [concat [lrepeat [expr {$long - 1}] sg13g2_dlygate4sd3_1] $tail]
+    }
+}
+build_delay_chain $best_chain
+set file [open $report_dir/cts_free_branch.txt w]
+puts $file [format "free-running registers: %d, median register arrival %.3f ns, branch %.3f ns, %d chains tried" \
+    [llength $free_pins] $median $best_arrival $tried]
+puts $file "delay cells: [llength $best_chain] ([join $best_chain {, }])"
+close $file
+puts [exec cat $report_dir/cts_free_branch.txt]
 puts "Clock tree: [expr {[clock seconds] - $tree_start}] s"
 
 # SRAM OUTPUTS
@@ -377,30 +503,36 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup first, then hold at both corners with a small margin. The SRAM
-# inputs need about 1 ns of padding at the slow corner.
+# Setup first, then hold at every corner with a small margin. The SRAM
+# inputs need about 1 ns of padding at the slow corner. Setup reads about
+# 0.6 ns worse at global route than here, and the routed ECO recovered 0.4
+# of it, so setup is repaired to a margin of 0.3 ns.
 set repair_start [clock seconds]
+set setup_margin 0.3
 # Load splitting strung up to 23 sg13g2_buf_1 rebuffers in series on the
 # mechanics' speed paths (-0.29 ns here, -0.82 ns at global route). It is
 # left out, and any chain of rebuffers that the other moves leave is
-# removed and the repair run again. Removing the 70 chained buffers alone
-# brought setup from -0.29 to -0.01 ns.
+# removed and the repair run again without buffering, which otherwise
+# strung new chains (48 rebuffers, ten in series on one speed path, 1.1 ns).
 set setup_moves "unbuffer,sizeup,swap,buffer,clone"
-repair_timing -setup -sequence $setup_moves -verbose
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set driver [net_driver [[$inst findITerm A] getNet]]
-    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-        lappend chained [$inst getName]
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -verbose
+set removed 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
     }
-}
-if {[llength $chained]} {
+    if {![llength $chained]} break
     remove_buffers {*}$chained
+    incr removed [llength $chained]
     estimate_parasitics -placement
-    repair_timing -setup -sequence $setup_moves -verbose
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone" -verbose
 }
-puts "Setup repair: [llength $chained] chained rebuffers removed, [expr {[clock seconds] - $repair_start}] s"
+puts "Setup repair: $removed chained rebuffers removed, [expr {[clock seconds] - $repair_start}] s"
 set repair_start [clock seconds]
 repair_timing -hold -hold_margin 0.04 -verbose
 

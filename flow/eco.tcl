@@ -1,13 +1,13 @@
 source flow/lib.tcl
 file mkdir $report_dir
-set corners {slow fast}
+set corners $repair_corners
 # The ECO runs twice: round 1 on the routing stage's database, round 2 on
 # round 1's, each reading the parasitics that were extracted from its input.
 # Round 2 sees the wires that round 1 routed again, where round 1 could only
 # estimate them.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 6_route 2 6_eco1} $eco_round]
-set eco_out [dict get {1 6_eco1 2 6_eco} $eco_round]
+set eco_in [dict get {1 6_route 2 6_eco1 3 6_eco2 4 6_eco3} $eco_round]
+set eco_out [dict get {1 6_eco1 2 6_eco2 3 6_eco3 4 6_eco} $eco_round]
 puts "ECO round $eco_round: $eco_in -> $eco_out"
 load_corners $build_dir/$eco_in.odb $corners
 set ::clock_tree_built 1
@@ -26,9 +26,7 @@ set block [ord::get_db_block]
 # setup miss of 0.85 ns). Extraction in this session would leave diagonal
 # patches on the wires that the detailed router then refuses (DRT-1010), so
 # the routing stage's SPEF files of the same database are read.
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/${eco_in}_$corner.spef
-}
+read_routed_parasitics $build_dir/$eco_in $corners
 report_corner_timing $report_dir/${eco_out}_before_corners.txt $corners
 
 proc net_pins {} {
@@ -75,153 +73,215 @@ proc larger_in_family {cell} {
     return $best
 }
 
-# Round 2 starts with two changes to the structure, chosen on the paths
-# that fail on the extracted wires; sizing follows. After sizing, the
-# resizer's estimate of the nets it touched is no longer the routed one
-# (round 1 ended at +0.001 ns in its own view, -0.21 ns once routed), so
-# the paths are picked before it.
-# Long wires behind cells that have no larger size (sg13g2_xor2_1 driving
-# 48 fF at a 0.74 ns slew, 0.26 ns short after a sizing-only second round):
-# the resizer's own buffering stops on the routed block (RSZ-0074: no tree
-# from the global routes), so each such driver on a path that fails gets one
-# buffer beside it, which then drives the long wire.
-set long_wire_buffers 0
-set removed_buffers 0
-if {$eco_round == 2} {
-    # Buffers in series: on a path that still fails, a buffer whose input
-    # net feeds only it, from a buffer of at least its size, and that drives
-    # under 35 fF, costs a buffer delay for nothing once routed (an SRAM
-    # read path ran through four such buffers, 0.15 ns each, and missed by
-    # 0.014 ns at sign-off). It is removed unless its own driver is removed
-    # too, so that no chain loses two buffers in a row. Hold buffers and the
-    # SRAM pin buffers stay.
-    set removable {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-            set inst [get_cells -of_objects $pin]
-            set name [get_full_name $inst]
-            if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $inst ref_name] -> size]} continue
-            if {[string match hold* $name] || [string match sram_* $name]} continue
+if {$eco_round < 4} {
+    # Rounds 2 and 3 start with two changes to the structure, chosen on the paths
+    # that fail on the extracted wires; sizing follows. After sizing, the
+    # resizer's estimate of the nets it touched is no longer the routed one
+    # (round 1 ended at +0.001 ns in its own view, -0.21 ns once routed), so
+    # the paths are picked before it.
+    # Long wires behind cells that have no larger size (sg13g2_xor2_1 driving
+    # 48 fF at a 0.74 ns slew, 0.26 ns short after a sizing-only second round):
+    # the resizer's own buffering stops on the routed block (RSZ-0074: no tree
+    # from the global routes), so each such driver on a path that fails gets one
+    # buffer beside it, which then drives the long wire.
+    set long_wire_buffers 0
+    set removed_buffers 0
+    if {$eco_round >= 2} {
+        # Buffers in series: on a path that still fails, a buffer whose input
+        # net feeds only it, from a buffer of at least its size, and that drives
+        # under 35 fF, costs a buffer delay for nothing once routed (an SRAM
+        # read path ran through four such buffers, 0.15 ns each, and missed by
+        # 0.014 ns at sign-off). It is removed unless its own driver is removed
+        # too, so that no chain loses two buffers in a row. Hold buffers and the
+        # SRAM pin buffers stay.
+        set removable {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+                set inst [get_cells -of_objects $pin]
+                set name [get_full_name $inst]
+                if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $inst ref_name] -> size]} continue
+                if {[string match hold* $name] || [string match sram_* $name]} continue
+                set in_net [get_nets -of_objects [get_pins $name/A]]
+                if {[llength [get_pins -of_objects $in_net -filter "direction==input"]] != 1} continue
+                set driver [get_pins -of_objects $in_net -filter "direction==output"]
+                if {[llength $driver] != 1} continue
+                set driver_cell [get_cells -of_objects $driver]
+                if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $driver_cell ref_name] -> driver_size]
+                    || $driver_size < $size} continue
+                set load [sta::Net_capacitance [sta::find_net [get_full_name [get_nets -of_objects $pin]]] [sta::cmd_scene] max]
+                if {$load >= 35e-15} continue
+                dict set removable $name [get_full_name $driver_cell]
+            }
+        }
+        set names {}
+        dict for {name driver} $removable {
+            if {[dict exists $removable $driver]} continue
+            lappend names $name
+        }
+        # remove_buffers stops in the incremental global route (GRT-0703), so
+        # each buffer is taken out by hand: its loads move to its input net.
+        foreach name $names {
             set in_net [get_nets -of_objects [get_pins $name/A]]
-            if {[llength [get_pins -of_objects $in_net -filter "direction==input"]] != 1} continue
-            set driver [get_pins -of_objects $in_net -filter "direction==output"]
-            if {[llength $driver] != 1} continue
-            set driver_cell [get_cells -of_objects $driver]
-            if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $driver_cell ref_name] -> driver_size]
-                || $driver_size < $size} continue
-            set load [sta::Net_capacitance [sta::find_net [get_full_name [get_nets -of_objects $pin]]] [sta::cmd_scene] max]
-            if {$load >= 35e-15} continue
-            dict set removable $name [get_full_name $driver_cell]
+            set out_net [get_nets -of_objects [get_pins $name/X]]
+            if {[llength [get_ports -quiet -of_objects $out_net]]} continue
+            set loads [get_pins -of_objects $out_net -filter "direction==input"]
+            puts "ECO buffers in series: removing $name ([llength $loads] loads)"
+            disconnect_pin $in_net [get_pins $name/A]
+            disconnect_pin $out_net [get_pins $name/X]
+            foreach load $loads {
+                disconnect_pin $out_net $load
+                connect_pin $in_net $load
+            }
+            delete_instance [get_cells $name]
+            delete_net $out_net
+            incr removed_buffers
+        }
+        set drivers {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+                if {[get_property $pin slew_max] < 0.5} continue
+                set inst [get_cells -of_objects $pin]
+                if {[larger_in_family [get_property $inst ref_name]] ne ""} continue
+                lappend drivers [get_full_name $pin]
+            }
+        }
+        foreach name [lsort -unique $drivers] {
+            set pin [get_pins $name]
+            set net [get_full_name [get_nets -of_objects $pin]]
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [$inst getLocation] x y
+            puts "ECO long wire: buffer after $name ([get_property $pin slew_max] ns) on $net"
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
+                -buffer_name eco_long_$long_wire_buffers -net_name eco_long_net_$long_wire_buffers
+            incr long_wire_buffers
         }
     }
-    set names {}
-    dict for {name driver} $removable {
-        if {[dict exists $removable $driver]} continue
-        lappend names $name
-    }
-    # remove_buffers stops in the incremental global route (GRT-0703), so
-    # each buffer is taken out by hand: its loads move to its input net.
-    foreach name $names {
-        set in_net [get_nets -of_objects [get_pins $name/A]]
-        set out_net [get_nets -of_objects [get_pins $name/X]]
-        if {[llength [get_ports -quiet -of_objects $out_net]]} continue
-        set loads [get_pins -of_objects $out_net -filter "direction==input"]
-        puts "ECO buffers in series: removing $name ([llength $loads] loads)"
-        disconnect_pin $in_net [get_pins $name/A]
-        disconnect_pin $out_net [get_pins $name/X]
-        foreach load $loads {
-            disconnect_pin $out_net $load
-            connect_pin $in_net $load
-        }
-        delete_instance [get_cells $name]
-        delete_net $out_net
-        incr removed_buffers
-    }
-    set drivers {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-            if {[get_property $pin slew_max] < 0.5} continue
-            set inst [get_cells -of_objects $pin]
-            if {[larger_in_family [get_property $inst ref_name]] ne ""} continue
-            lappend drivers [get_full_name $pin]
-        }
-    }
-    foreach name [lsort -unique $drivers] {
-        set pin [get_pins $name]
-        set net [get_full_name [get_nets -of_objects $pin]]
-        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-        lassign [$inst getLocation] x y
-        puts "ECO long wire: buffer after $name ([get_property $pin slew_max] ns) on $net"
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
-            -buffer_name eco_long_$long_wire_buffers -net_name eco_long_net_$long_wire_buffers
-        incr long_wire_buffers
-    }
-}
-puts "ECO long wire: $long_wire_buffers buffers; buffers in series: $removed_buffers removed"
-# Setup is repaired by sizing and pin swaps only: the resizer's buffer
-# removal move crashed it, and its buffering stops on the routed block
-# (above). The SPEF already carries sign-off's corner factors, so the
-# margins are small. With 0.05 for setup and 0.10 for hold, the ECO changed
-# 990 cells and 4,269 nets, and its detailed route took 4,075 s; with
-# these, round 1 changed 337 cells and 816 nets and routed in 389 s.
-repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+    puts "ECO long wire: $long_wire_buffers buffers; buffers in series: $removed_buffers removed"
+    # Setup is repaired by sizing and pin swaps only: the resizer's buffer
+    # removal move crashed it, and its buffering stops on the routed block
+    # (above). The SPEF already carries sign-off's corner factors, so the
+    # margins are small. With 0.05 for setup and 0.10 for hold, the ECO changed
+    # 990 cells and 4,269 nets, and its detailed route took 4,075 s; with
+    # these, round 1 changed 337 cells and 816 nets and routed in 389 s.
+    repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
+    repair_timing -hold -hold_margin 0.03 -verbose
 
-# Slew and load limits: the driver of each net that breaks one is sized up
-# within its own family (nor4_1 to nor4_2 and so on) until the net passes or
-# the family ends. repair_design is not used here (see above). The misses
-# seen so far were single gates that placement had left 400 um from their
-# loads, and one flop whose output net had grown past 300 fF. Slew is held
-# to 2.0 ns here, 80% of the kit's 2.507 ns: a 450 um net of a nor4_1 went
-# from under the limit to 2.77 ns when the ECO routed other nets beside it
-# (coupling 30 to 49 fF). The design-wide limit is lifted again afterwards,
-# which leaves each pin with its own limit from the Liberty.
-set_max_transition 2.0 [current_design]
-proc electrical_violators {} {
-    tee -variable log -quiet {report_check_types -max_slew -max_capacitance -violators -digits 4}
-    set pins {}
-    foreach line [split $log \n] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+    # Slew and load limits: the driver of each net that breaks one is sized up
+    # within its own family (nor4_1 to nor4_2 and so on) until the net passes or
+    # the family ends. repair_design is not used here (see above). The misses
+    # seen so far were single gates that placement had left 400 um from their
+    # loads, and one flop whose output net had grown past 300 fF. Slew is held
+    # to 2.0 ns here, 80% of the kit's 2.507 ns: a 450 um net of a nor4_1 went
+    # from under the limit to 2.77 ns when the ECO routed other nets beside it
+    # (coupling 30 to 49 fF). The design-wide limit is lifted again afterwards,
+    # which leaves each pin with its own limit from the Liberty.
+    set_max_transition 2.0 [current_design]
+    proc electrical_violators {} {
+        tee -variable log -quiet {report_check_types -max_slew -max_capacitance -violators -digits 4}
+        set pins {}
+        foreach line [split $log \n] {
+            if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            }
         }
+        return [lsort -unique $pins]
     }
-    return [lsort -unique $pins]
+
+    set electrical_resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        set drivers {}
+        foreach pin [electrical_violators] {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            }
+        }
+        set drivers [lsort -unique $drivers]
+        if {![llength $drivers]} break
+        set sized 0
+        foreach name $drivers {
+            set inst [get_cells $name]
+            set cell [get_property $inst ref_name]
+            set larger [larger_in_family $cell]
+            if {$larger eq ""} {
+                puts "ECO electrical: $name ($cell) has no larger size"
+                continue
+            }
+            puts "ECO electrical: $name $cell -> $larger"
+            replace_cell $inst $larger
+            incr sized
+        }
+        incr electrical_resized $sized
+        if {!$sized} break
+    }
+    puts "ECO electrical: $electrical_resized drivers sized up, [llength [electrical_violators]] pins still over a limit or 2.0 ns"
+    set_max_transition 10.0 [current_design]
 }
 
-set electrical_resized 0
-for {set round 0} {$round < 4} {incr round} {
-    set drivers {}
-    foreach pin [electrical_violators] {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-        if {$net eq ""} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+# ANTENNA ROUND
+# Round 4 only adds diodes. The kit's antenna deck without its diode credit
+# (flow/probe_antenna.sh, run on round 3's GDS) lists gates whose wires up to
+# some layer reach no diffusion, which check_antennas passes because it
+# credits the driver. Each listed gate's cell gets a diode on every input
+# net beside it, which protects the wires from Metal1 up.
+set antenna_diodes 0
+if {$eco_round == 4} {
+    set summary $::env(ANTENNA_SUMMARY)
+    set file [open $summary]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {![regexp {^gates over the limit: (\d+)$} [lindex $lines 0] -> listed] || $listed != [llength $lines] - 1} {
+        error "$summary: unread header or count"
+    }
+    set gates {}
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^\s*[0-9.]+\s+\S+\s+\S+\s+\((.*)\)$} $line -> polygon]} {
+            error "$summary: unread line $line"
+        }
+        set xs {}
+        set ys {}
+        foreach point [split $polygon ";"] {
+            lassign [split $point ","] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [database_units [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
+        set y [database_units [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+        set found NULL
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set found $inst
+                break
+            }
+        }
+        if {$found eq "NULL"} {
+            error "no cell under the listed gate at [microns $x] [microns $y]"
+        }
+        dict set gates [$found getName] $found
+    }
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    dict for {name inst} $gates {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set diode [odb::dbInst_create $block $diode_master "antenna_eco_$antenna_diodes"]
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            puts "ECO antenna: diode antenna_eco_$antenna_diodes on [$net getName] at $name/[[$iterm getMTerm] getName]"
+            incr antenna_diodes
         }
     }
-    set drivers [lsort -unique $drivers]
-    if {![llength $drivers]} break
-    set sized 0
-    foreach name $drivers {
-        set inst [get_cells $name]
-        set cell [get_property $inst ref_name]
-        set larger [larger_in_family $cell]
-        if {$larger eq ""} {
-            puts "ECO electrical: $name ($cell) has no larger size"
-            continue
-        }
-        puts "ECO electrical: $name $cell -> $larger"
-        replace_cell $inst $larger
-        incr sized
-    }
-    incr electrical_resized $sized
-    if {!$sized} break
+    puts "ECO antenna: [dict size $gates] cells listed, $antenna_diodes diodes added"
 }
-puts "ECO electrical: $electrical_resized drivers sized up, [llength [electrical_violators]] pins still over a limit or 2.0 ns"
-set_max_transition 10.0 [current_design]
 
 # Unchanged cells are locked while the detailed placer legalizes, so that
 # only the cells that repair added or resized move.
@@ -297,6 +357,12 @@ puts "Antennas: [check_antennas -report_file $report_dir/${eco_out}_antennas.txt
 check_placement -verbose -report_file_name $report_dir/${eco_out}_check.txt
 
 write_db $build_dir/$eco_out.odb
+
+# Round 3's layout is streamed for the antenna probe that round 4 reads.
+if {$eco_round == 3} {
+    write_def $build_dir/$eco_out.def
+    stream_gds $build_dir/$eco_out.def $build_dir/$eco_out.gds $build_dir/${eco_out}_stream.py
+}
 
 # TIMING
 extract_routed_parasitics $build_dir/$eco_out $corners

@@ -328,9 +328,16 @@ proc settle_region_strays {} {
 
 # CORNERS
 # The slow views come from setup.tcl. The fast corner is the kit's 1.32 V,
-# -40 C library, whose SRAM view is characterized at -55 C.
+# -40 C library, whose SRAM view is characterized at -55 C. Sign-off reads
+# the flow scripts' platform copies of the cell views (revision 0.1.3, the
+# kit's are 0.1.4), which differ in delay tables and capacitance ranges, so
+# repair also sees them as the corners slow_platform and fast_platform.
+# Their SRAM views are the kit's: the platform copies differ only in the
+# output load limit, which they give as 6.4e-14 in picofarads and which
+# stops repair_design (RSZ-0169).
 proc corner_views {corner} {
     global kit cell_lib sram_lib sram_cell
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
     switch $corner {
         slow {
             return [list $cell_lib(slow) $sram_lib(slow)]
@@ -343,9 +350,19 @@ proc corner_views {corner} {
             return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
         }
+        slow_platform {
+            return [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib(slow)]
+        }
+        fast_platform {
+            return [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+        }
     }
     error "unknown corner $corner"
 }
+
+# The corners that repair works on.
+set repair_corners {slow fast slow_platform fast_platform}
 
 proc load_corners {database corners} {
     global thread_count dont_use
@@ -362,7 +379,7 @@ proc load_corners {database corners} {
 
 proc report_corner_timing {report corners} {
     set file [open $report w]
-    puts $file [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    puts $file [format "%-14s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
     foreach corner $corners {
         set scene [sta::find_scene $corner]
         set values {}
@@ -370,7 +387,7 @@ proc report_corner_timing {report corners} {
             lappend values [expr {1e9 * [sta::worst_slack_scene $scene $min_max]}]
             lappend values [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $min_max]}]
         }
-        puts $file [format "%-8s %10.3f %12.2f %10.3f %12.2f" $corner {*}$values]
+        puts $file [format "%-14s %10.3f %12.2f %10.3f %12.2f" $corner {*}$values]
     }
     close $file
     puts [exec cat $report]
@@ -385,10 +402,23 @@ proc extract_routed_parasitics {prefix corners} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     foreach corner $corners {
-        set factor [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
-        adjust_rc -cc_factor $factor -gndc_factor $factor -res_factor 1.0
-        write_spef ${prefix}_$corner.spef
-        read_spef -corner $corner ${prefix}_$corner.spef
+        set base [lindex [split $corner _] 0]
+        if {![info exists written($base)]} {
+            set factor [dict get {slow 1.12 typical 1.0 fast 0.88} $base]
+            adjust_rc -cc_factor $factor -gndc_factor $factor -res_factor 1.0
+            write_spef ${prefix}_$base.spef
+            set written($base) 1
+        }
+    }
+    foreach corner $corners {
+        read_spef -corner $corner ${prefix}_[lindex [split $corner _] 0].spef
+    }
+}
+
+# The routed SPEF of each corner, read into every corner of the same name.
+proc read_routed_parasitics {prefix corners} {
+    foreach corner $corners {
+        read_spef -corner $corner ${prefix}_[lindex [split $corner _] 0].spef
     }
 }
 
@@ -428,4 +458,39 @@ proc adopt_channel_cells {} {
         }
     }
     puts "Channels: $adopted cells adopted"
+}
+
+# GDS
+# KLayout reads the DEF with the kit's technology file and layer map in
+# place. The LEF files are given by absolute path, since the technology
+# file would look for them beside the DEF, and the cells are taken from the
+# kit's GDS files.
+proc stream_gds {def gds script} {
+    global tech_lef cell_lef sram_lef kit sram_cell design
+    set file [open $script w]
+    puts $file "# Written by flow/lib.tcl for one GDS stream.
+import sys
+import pya
+
+technology = pya.Technology()
+technology.load('$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt')
+options = technology.load_layout_options
+options.lefdef_config.map_file = '$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/' + options.lefdef_config.map_file
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.lef_files = \['$tech_lef', '$cell_lef', '$sram_lef'\]
+options.lefdef_config.macro_resolution_mode = 2
+options.lefdef_config.macro_layout_files = \['$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds', '$kit/sg13g2_sram/gds/$sram_cell.gds'\]
+
+layout = pya.Layout()
+layout.read('$def', options)
+# The SRAM's GDS holds a few empty bit-cell placeholders of the kit.
+empty = \[cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith('RM_IHPSG13_1P_BITKIT_')\]
+if empty or len(layout.top_cells()) != 1 or layout.top_cell().name != '$design':
+    print('stream: empty cells', empty, 'top cells', \[cell.name for cell in layout.top_cells()\])
+    sys.exit(1)
+layout.write('$gds')
+print('stream: %d cells written to $gds' % layout.cells())
+"
+    close $file
+    exec klayout -b -r $script >@ stdout 2>@ stderr
 }

@@ -1,6 +1,6 @@
 source flow/lib.tcl
 file mkdir $report_dir
-set corners {slow fast}
+set corners $repair_corners
 load_corners $build_dir/5_cts.odb $corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -46,15 +46,16 @@ foreach region [$block getRegions] {
 
 # REPAIR AT GLOBAL ROUTE
 # Routed wires change the slews of long nets and the hold of short paths,
-# so both are repaired again on the global-route parasitics and the
-# touched nets are routed again.
+# so both are repaired again on the global-route parasitics. The block is
+# then routed again from the start: the incremental router had not placed
+# the nets of 140 hold buffers at the SRAM pins after 25 minutes, where a
+# whole global route takes under three.
 set stage_start [clock seconds]
-global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.04 -verbose
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+global_route -congestion_report_file $report_dir/route_congestion_repaired.rpt -verbose
 puts "Repair at global route: [expr {[clock seconds] - $stage_start}] s"
 
 estimate_parasitics -global_routing
