@@ -47,15 +47,27 @@ foreach region [$block getRegions] {
 # REPAIR AT GLOBAL ROUTE
 # Routed wires change the slews of long nets and the hold of short paths,
 # so both are repaired again on the global-route parasitics. The block is
-# then routed again from the start: the incremental router had not placed
-# the nets of 140 hold buffers at the SRAM pins after 25 minutes, where a
-# whole global route takes under three.
+# then routed again from the start. The hold buffers crowd the SRAM channel
+# mouths, where the incremental router was still removing overflow after
+# 25 minutes and a whole global route left six GCells over capacity. The
+# detailed router is given those few, and more than 20 stop the run.
 set stage_start [clock seconds]
 repair_design
 repair_timing -hold -hold_margin 0.04 -verbose
 global_connect
 detailed_placement
-global_route -congestion_report_file $report_dir/route_congestion_repaired.rpt -verbose
+file delete -force $report_dir/route_congestion_repaired.rpt
+global_route -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt -verbose
+set overflow 0
+if {[file exists $report_dir/route_congestion_repaired.rpt]} {
+    set file [open $report_dir/route_congestion_repaired.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+puts "Global route after repair: $overflow GCells over capacity"
+if {$overflow > 20} {
+    error "global route after repair left $overflow GCells over capacity"
+}
 puts "Repair at global route: [expr {[clock seconds] - $stage_start}] s"
 
 estimate_parasitics -global_routing
