@@ -27,7 +27,7 @@ final_inputs := $(BUILD)/6_final.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fas
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
 	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
-	check-reset check-reset-bad probe-antenna report-lanes report-lanes-bad report-srams picture-final signoff views report-final \
+	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-srams report-clock-cells picture-final signoff views report-final \
 	check-views check-views-bad check-view-pins check-view-pins-bad clean FORCE
 
 # TESTS
@@ -296,6 +296,11 @@ check-reset:
 check-reset-bad:
 	tests/reset/bad.sh build/reset/bad
 
+# Equivalence proofs of the three surviving mutants at the ports, and a
+# negative run that must fail, in about 30 minutes. Not part of make test.
+check-mutants:
+	tests/mutants/run.sh build/mutants
+
 # Every chain of the scan netlist is shifted in Icarus with the kit's cell
 # models. SCAN_DB may name a later database with the same chains.
 SCAN_DB ?= $(BUILD)/4_scan.odb
@@ -412,6 +417,11 @@ report-lanes-bad: $(BUILD)/2_floorplan.odb
 report-srams: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/report_srams.tcl 2>&1 | tee $(LOGS)/report_srams.log
+
+# The cells that drive clock nets in the final layout, by cell.
+report-clock-cells: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(OPENROAD) flow/report_clock_cells.tcl 2>&1 | tee $(LOGS)/report_clock_cells.log
 
 # PICTURE
 # The layout picture of the placed block for the README, drawn offscreen.

@@ -425,11 +425,11 @@ speed rounder                          limits, in the saturation case
 ``mme_seq.v``, ``voltages_done[0]``    timing only, inside every bound  survived
 stuck at 0 in ``voltages_ready``                                        on f6ff52b
 (f6ff52b)
-``mme_solver.v``, machine bit stuck    no effect at the ports           survives
-at 0 in ``predictor_finish[0]``
-``mme_seq.v``, ``older_q`` never       no effect at the ports           survives
+``mme_solver.v``, machine bit stuck    equivalent at the ports on a     survives,
+at 0 in ``predictor_finish[0]``        lemma that is still undecided    undecided
+``mme_seq.v``, ``older_q`` never       equivalent at the ports          proved
 reset
-``mme_seq.v``, ``slot_machine_q``      no effect at the ports           survives
+``mme_seq.v``, ``slot_machine_q``      equivalent at the ports          proved
 never reset
 ``mme_ingress.v``, ``input_valid_q``   no effect at the ports           survived
 never reset (f6ff52b)                                                   on f6ff52b
@@ -445,11 +445,100 @@ saturation case pins every flux at its limit and so the currents no longer
 depend on the predictors. The case now ends with 40 steps on inverse
 inductances that are small enough to keep the currents off their limits and
 change from row to row, so a wrong W moves the table row and changes the
-currents. ``slot_machine_q`` is read only while ``slot_valid_q`` is set, and
-``slot_valid_q`` is reset, so its first read follows a grant that writes
-it. This and the other "no effect" rows rest on reading the RTL and on
-simulation from random start states, not on a proof, because sign-off's
-proof left them undecided.
+currents.
+
+The two ``mme_seq.v`` rows are proved equivalent at the ports by the
+equivalence proofs below. The ``predictor_finish[0]`` row is proved
+equivalent only on the assumption that machine 0 never ends its mechanics
+before its predictors, and that lemma is still undecided, so the mutant
+remains a survivor. The rows marked f6ff52b rest on reading the RTL and on
+simulation from random start states, not on a proof.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/run.sh`` builds each mutant in the build folder from the
+RTL by a one-line edit and proves it against the RTL with SBY. Both copies
+are the design files as Yosys reads them, flattened. The mutant copy is cut
+at its registers and latches, so that its logic reads those of the RTL copy,
+except for a small set of kept registers that it holds itself. In every
+solver step the proof asserts that each cut register of the mutant copy
+holds the same value as the one of the RTL copy, and that every port and
+every SRAM pin is equal. By induction over the steps, the mutant's own run
+then equals the RTL's run on every register outside the kept set and at
+every port. The kept registers are where the mutant differs, together with
+the registers that copy them while no valid bit reads them.
+
+The model behind the proofs:
+
+* The kit's clock gate is a latch that is open while the clock is low,
+  followed by an AND gate.
+* The SRAM macros are taken out of both copies. Their pins are compared, and
+  their read data is one free input shared by the copies. The macro is
+  deterministic, so equal pins from one start give equal read data, and a
+  free input covers every value that it could return.
+* The clock toggles at every solver step, and every other input may change
+  at every step, so a reset can assert between two edges.
+* ``rst_n`` is low in the first step, which starts both copies from one
+  reset. Every register and latch starts from one arbitrary value in both
+  copies, except the kept registers of the mutant, which start from values
+  of their own.
+* ``scan_en`` is low in every step. Scan shift replaces every register value
+  in silicon, and the RTL models only its clock gate and reset bypass, so the
+  proofs cover functional mode only.
+* A lost reset means that the reset branch no longer assigns the register,
+  so it holds its value while reset is asserted.
+* Part-selects outside their vector read as zero in both copies, and
+  constant unknown bits are free inputs of each copy.
+* Registers of 16 bits and more that no remaining comparison reads are left
+  free, so every value they could take is covered. Comparisons whose two
+  sides Yosys merges into one net are removed before the solver runs.
+
+Every proof runs ``abc pdr`` with SBY's ``multiclock on``, and traces are
+checked with z3 (``aigsmt z3``), because some compared registers hold sums
+of up to 44 bits. The runs were made on one core each, at most two at a time.
+``tests/mutants/run.sh [OUT_DIR] [PROOF...]`` runs all of them by default,
+into ``build/mutants``.
+
+====================== ========================== ================= ========== ======
+proof                  kept registers             property          result     time
+====================== ========================== ================= ========== ======
+``older_reset``        ``older_q``                product           PASS       182 s
+``slot_machine_reset`` ``slot_machine_q``,        product           PASS       150 s
+                       ``slot_nine_q`` and the
+                       five machine bits of the
+                       lane pipeline
+``predictor_finish``   ``predictor_done_q`` of    product, lemma    PASS       3 s
+                       machine 0                  assumed
+``predictor_finish``   none, RTL copy alone       lemma             undecided  1200 s
+``older_stuck``        ``older_q``                product           FAIL, as   56 s
+                                                                    expected
+====================== ========================== ================= ========== ======
+
+The lemma (``tests/mutants/predictor_order.v``) states that whenever the
+mechanics of machine 0 have ended or end in the current cycle, its
+predictors have too. It carries the argument of the first bullet below. It
+was stopped at the 20-minute limit, when PDR had reached frame 42 without a
+counterexample (53 in an earlier run, and a solver step is half a clock
+cycle). An earlier run of the product without the lemma, in which the clock
+was not yet held to toggle at every step, was also stopped after 20 minutes,
+with 27 of its 29 remaining comparisons proved. Both count as undecided.
+
+The script also keeps a negative run, ``older_stuck``, in which ``older_q``
+loads 0 instead of ``busy[1]`` when machine 0 is accepted, so a machine 1
+step in flight is no longer counted as the older one. The proof must give a
+counterexample, and it does, with a trace of 27 solver steps::
+
+    Assert failed in product: equal:broadcast.select_voltage
+
+The script builds the bench with Verilator on the kit's functional SRAM
+model and the clock gate model above. The bench must pass on the RTL and
+fail on this mutant in ``+case=two_tables +gap=10 +bp=10 +seed=23``, which
+it does at egress beat 146, so the change shows at the ports. In a separate
+run with this build, six of the twelve bench runs of sign-off failed on it.
+The script fails unless the three proofs and the lemma pass and the negative
+run fails as expected. It takes about 30 minutes, 20 of them the undecided
+lemma, so it is not part of ``make test`` or CI.
 
 Reset on every cycle of a step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +581,9 @@ Survivors without effect
 
 These mutants change internal state only, and we found no input sequence
 that brings the change to a port. The proof in sign-off left each of them
-undecided, so the arguments below rest on reasoning and simulation.
+undecided. For ``older_q`` the argument below is now backed by the
+equivalence proof above, and the first bullet is the reasoning behind the
+undecided lemma. The others rest on reasoning and simulation.
 
 * **Machine bit stuck at 0 in** ``predictor_finish[0]`` (and the earlier
   valid-and-last variant). Both only set ``predictor_done_q`` of machine 0
@@ -512,6 +603,13 @@ undecided, so the arguments below rest on reasoning and simulation.
   machine is busy, so no stage is ready, no predictor or torque is requested
   and nothing reads ``older``. At the first acceptance both designs write the
   same value.
+* ``slot_machine_q`` **never reset**. Until the first grant after a reset it
+  can hold 1, and ``slot_nine_q`` and the machine bits of the lane pipeline
+  copy it whatever the valid bit. Every reader of these registers waits for
+  a valid bit that is reset (``slot_valid_q`` for the broadcast register, the
+  lane valid bits for the flux and current enables), and the grant that
+  first sets ``slot_valid_q`` also writes ``slot_machine_q``. The proof keeps
+  exactly these seven registers and shows every other one equal.
 * ``input_valid_q`` **never reset**. The reset clears ``ready_q``, so the
   first edge in reset loads ``input_valid_q`` with 0, and the synchronized
   reset lasts at least four edges. At the one edge where the mutant can still
