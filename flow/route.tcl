@@ -46,18 +46,21 @@ foreach region [$block getRegions] {
 
 # REPAIR AT GLOBAL ROUTE
 # Routed wires change the slews of long nets and the hold of short paths,
-# so both are repaired again on the global-route parasitics. The block is
-# then routed again from the start. The hold buffers crowd the SRAM channel
-# mouths, where the incremental router was still removing overflow after
-# 25 minutes and a whole global route left six GCells over capacity. The
-# detailed router is given those few, and more than 20 stop the run.
+# so both are repaired again on the global-route parasitics and the
+# touched nets are routed again. Hold is repaired here only where it
+# fails, because the ECO repairs it to its margin on the extracted wires.
+# With the margin of 0.04 ns the hold buffers for 138 endpoints crowded
+# the SRAM channel mouths, and the incremental router was still removing
+# the overflow there after 25 minutes. A few GCells over capacity are left
+# to the detailed router, and more than 20 stop the run.
 set stage_start [clock seconds]
+global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 0.04 -verbose
+repair_timing -hold -hold_margin 0.0 -verbose
 global_connect
 detailed_placement
 file delete -force $report_dir/route_congestion_repaired.rpt
-global_route -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
 set overflow 0
 if {[file exists $report_dir/route_congestion_repaired.rpt]} {
     set file [open $report_dir/route_congestion_repaired.rpt]
