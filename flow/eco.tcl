@@ -332,7 +332,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: $changed_cells new or resized cells, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/${eco_out}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_out}_congestion.rpt
 puts "ECO repair: [expr {[clock seconds] - $stage_start}] s"
 
 # DETAILED ROUTE
@@ -345,7 +345,7 @@ if {$changed_cells || [dict size $touched]} {
 
     set rounds 0
     while {[check_antennas -report_file $report_dir/${eco_out}_antennas.txt] && $rounds < 3} {
-        repair_antennas sg13g2_antennanp
+        repair_antennas sg13g2_antennanp -allow_congestion
         global_connect
         detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter 30 -verbose 1
         incr rounds

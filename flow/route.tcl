@@ -86,7 +86,10 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 # ANTENNAS
 # A margin of 10% leaves fewer nets for the repair after detailed routing,
 # each round of which reruns the router.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# The repair routes the nets it changes incrementally, and without
+# -allow_congestion it spent over 20 minutes in one iteration removing
+# overflow (FastRoute maze routing) that the detailed router resolves.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 check_placement -verbose -report_file_name $report_dir/route_check.txt
 global_connect
 
@@ -101,7 +104,7 @@ write_db $build_dir/6_detailed_route.odb
 # Diodes added after detailed routing need another pass of the router.
 set rounds 0
 while {[check_antennas -report_file $report_dir/route_antennas.txt] && $rounds < 2} {
-    repair_antennas sg13g2_antennanp
+    repair_antennas sg13g2_antennanp -allow_congestion
     global_connect
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
     incr rounds
