@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading concrete cases through
 it. Each row gives the failing case as found against the plan, its severity,
 the fix now in :doc:`spec` or :doc:`interface`, and the test or run that
 covers it. Bench runs are named by their ``+case`` plusarg (see
-:doc:`verification`). Rows 14 to 16 come from a second reading of the plan.
+:doc:`verification`). Rows 14 to 16 come from a second reading of the plan,
+and rows 17 to 21 from a reading of the layout signed off at commit
+1c57c5e.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +148,56 @@ covers it. Bench runs are named by their ``+case`` plusarg (see
      - An 18-bit zero-sequence inverse inductance ``g0`` in the parameter
        packet; zero models an isolated neutral.
      - Nine-phase cases with zero-sequence voltage and nonzero ``g0``.
+
+   * - 17
+     - Both worst paths of the layout signed off at 1c57c5e sit at the
+       SRAMs, a read into ``mechanics.shape_flat[56]`` (+0.008 ns) and
+       the hold of SRAM 5 ``A_DIN[44]`` at the fast corner (+0.020 ns),
+       while the SRAM clock pins were aimed at the median register
+       arrival and the address had 4 ns of setup to spare.
+     - minor
+     - The SRAM clocks arrive early by design, as early as the skew limit
+       allows less a guard for the routed wires (:doc:`implementation`,
+       SRAM clocks).
+     - ``make report-srams`` before and after, and ``make check-clock``
+       (``runs/closure-margin.rst``).
+   * - 18
+     - The free-running registers were balanced against the gated tree by
+       21 ``sg13g2_buf_16`` delay buffers in series, on the path that the
+       release of the reset and the hold register depend on, while the
+       clock takes 19.42 of 48.56 mW.
+     - minor
+     - A branch of its own with a short chain of the kit's delay cells,
+       chosen by measurement to meet the median register arrival.
+     - Clock buffers, clock power, insertion and skew before and after
+       (``runs/closure-margin.rst``), ``make check-clock`` at every
+       corner, and sign-off's clocks check of port registers.
+   * - 19
+     - The lanes spread over the south half of the core and under the SRAM
+       stack, away from the lane column of the plan.
+     - minor
+     - None kept. A column of lane regions west of the channel mouths
+       doubled the result nets, lost timing at every stage and overflowed
+       global routing.
+     - ``make report-lanes`` on three layouts (``runs/lane-region.rst``).
+   * - 20
+     - The kit's antenna deck without its diode credit lists six gates on
+       three nets at 200.2 to 200.7 against 200, which ``check_antennas``
+       and sign-off pass.
+     - minor
+     - A diode round in the routed ECO at every gate that deck lists on
+       the layout of the last timing round.
+     - ``make probe-antenna`` on the final GDS (``runs/closure-margin.rst``).
+   * - 21
+     - The shift mode cuts hold on every stream and time-base port, a
+       false path inside one clock without a proof or test.
+     - minor
+     - The scan flush toggles every functional input after each rising
+       edge and must still flush every chain.
+     - ``make check-scan``, ``check-scan-enable-bad`` (scan enable of the
+       ``s_axis_tlast`` register tied low) and ``check-scan-toggle-bad``
+       (the same enable following ``s_axis_tvalid``, which a flush with
+       the inputs held low passes).
 
 Items the review did not reach
 ------------------------------

@@ -137,12 +137,17 @@ Repair
 
 After the tree, ``::clock_tree_built`` is set and the function-mode SDC is
 read again, so that the port budgets count from the mean clock arrival at
-the registers. Then, on placement estimates:
+the registers. Then, on placement estimates and at the four corners of the
+ECO below:
 
 #. ``repair_design`` for slew, capacitance and fanout;
-#. ``repair_timing -setup``;
-#. ``repair_timing -hold`` at the slow and fast corners with a margin of
-   0.04 ns;
+#. ``repair_timing -setup`` to a margin of 0.3 ns, because setup read about
+   0.6 ns worse at global route than here and the routed ECO recovered
+   0.4 ns of it in the run of commit 1c57c5e;
+#. every ``sg13g2_buf_1`` rebuffer that drives another one is removed, and
+   setup is repaired again without the buffering move, which otherwise
+   strings new chains (ten in series, 1.1 ns, on one speed path);
+#. ``repair_timing -hold`` with a margin of 0.04 ns;
 #. ``repair_design`` once more for the nets of the delay cells, and hold
    again.
 
@@ -169,12 +174,19 @@ since every net that leaves the stack crosses them on Metal3 or Metal5.
 With 0.65 on Metal2 and 0.5 on Metal3 they overflowed 206 times.
 
 Once placement and the tree are done, the channel regions are dropped, so
-that hold buffers and diodes can go right at the SRAM pins. Slew and hold
-are repaired again on the global-route parasitics, and the touched nets are
-routed again. Antennas are repaired at global route with a 10% margin, and
-after detailed routing in up to two more rounds. The detailed router stops
-after 30 rounds, and a block that still has violations then needs its
-placement looked at.
+that hold buffers and diodes can go right at the SRAM pins. Slew is
+repaired again on the global-route parasitics, and hold only where it
+fails, and the touched nets are routed again. With the tree stage's hold
+margin of 0.04 ns the buffers for 138 endpoints went into the SRAM channel
+mouths, where the incremental router was still removing overflow after 25
+minutes. The ECO repairs hold to its margin on the extracted wires instead.
+Antennas are repaired at global route with a 10% margin, and after
+detailed routing in up to two more rounds. Both the antenna repair and the
+incremental routes leave overflow to the detailed router
+(``-allow_congestion``), because removing it in FastRoute took over 20
+minutes for one antenna iteration. The detailed router stops after 30
+rounds, and a block that still has violations then needs its placement
+looked at.
 
 ECO on the routed block
 -----------------------

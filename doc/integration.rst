@@ -143,8 +143,11 @@ Test
 
 Scan shift runs at 25 MHz with ``scan_en`` high, through eight chains from
 ``scan_in[i]`` to ``scan_out[i]`` (677 flops each, 676 in chain 7). While
-``scan_en`` is high the block's reset is inactive and the SRAMs are
-disabled, so their contents survive a scan load. The SRAMs' own BIST ports
+``scan_en`` is high the synchronized reset is inactive and the SRAMs are
+disabled, so their contents survive a scan load. ``rst_n`` must still be
+held high during shift, because it clears both synchronizer flops
+directly, and they sit in chain 5. The stream and time-base inputs may
+take any value during shift. The SRAMs' own BIST ports
 are tied off. In function ``scan_en`` must be held low, as the function
 constraints assume.
 

@@ -959,7 +959,7 @@ and reads its chain position from the chain list. The target succeeds only
 if the flush fails at that chain and position, the other seven chains pass
 and the inputs toggled.
 
-Results with the toggling inputs, on the current build's databases (wall
+Results with the toggling inputs, on the databases of the layout of commit 1c57c5e (wall
 time in minutes and seconds, two runs at a time):
 
 ============================== =============== ===================================== ====
@@ -969,6 +969,7 @@ run                            database        result                           
 ``make check-scan``            ``6_final.odb`` 8 chains pass, 76,759 input changes   1:50
 ``make check-scan-bad``        broken copy     chain 3 fails at position 300, 7 pass 1:43
 ``make check-scan-enable-bad`` tied copy       chain 2 fails at position 67, 7 pass  1:33
+``make check-scan-toggle-bad`` gated copy      chain 2 fails at position 67, 7 pass  1:41
 ============================== =============== ===================================== ====
 
 The negative runs print these lines::
@@ -984,7 +985,12 @@ reloads its own start-up X until the ingress ready register
 (``s_axis_tready_reg``, chain 1, position 604) has been flushed. A tied
 scan enable fails the bench with constant inputs too (one run, same chain
 and position), so this negative run shows that the check places a fault at
-its register, not that the toggling is needed to find it. In one further
-run, a copy in which that register's scan enable follows the inverse of
-``s_axis_tvalid`` passed the bench with constant inputs and failed this one
-at chain 2, position 67. That copy is not kept as a target.
+its register, not that the toggling is needed to find it.
+
+``make check-scan-toggle-bad`` shows that. Its copy, made by the same
+script with ``SCAN_ENABLE_FROM=s_axis_tvalid``, drives that register's
+scan enable from the inverse of ``s_axis_tvalid``, so the register shifts
+while the port is low. The bench of commit 1ff01f3, whose inputs stay at 0,
+passed this copy (``scan flush: PASS, 8 chains``), and the toggling bench
+fails it at chain 2, position 67, with the other seven chains passing
+(1:41).
