@@ -22,7 +22,7 @@ eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_f
 finish_inputs := $(BUILD)/6_eco.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
 views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl flow/handoff_sdc.tcl \
 	constraints/func.sdc constraints/shift.sdc
-final_inputs := $(BUILD)/6_final.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef flow/setup.tcl flow/lib.tcl \
+final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
 	flow/slacks.tcl flow/report_final.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
@@ -137,8 +137,8 @@ $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef: $(BUILD)/6_eco.odb
 $(BUILD)/6_final.odb: $(BUILD)/6_final.gds
 
 # FINAL TIMING
-# Each mode and corner of the final layout from a session of its own, on the
-# ECO's SPEF files (typical extracted in its session), then one table.
+# Each mode and corner of the final layout from a session of its own, each
+# extracted in its session, then one table.
 REPORTS := $(BUILD)/reports
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast

@@ -10,6 +10,21 @@ check_placement -verbose -report_file_name $report_dir/finish_check.txt
 global_connect
 check_supplies $report_dir/finish_supplies.txt
 
+# NET NAMES
+# A net named like an instance reads as that instance's pins in a SPEF
+# file, which left three nets of the free-running clock branch without
+# parasitics in sign-off's extraction. Each such net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "Net names: $renamed nets renamed"
+
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 

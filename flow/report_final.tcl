@@ -13,17 +13,12 @@ file mkdir $report_dir
 load_corners $database [list $corner]
 
 # PARASITICS
-# The ECO's SPEF of each corner belongs to the same routing, since the finish
-# adds only fill. There is none for the typical corner, so that one is
-# extracted here with the factor of extract_routed_parasitics.
-if {$corner eq "typical"} {
-    extract_routed_parasitics $build_dir/final_$mode [list $corner]
-    set spef $build_dir/final_${mode}_$corner.spef
-    check_annotation $spef
-} else {
-    set spef $build_dir/6_eco_$corner.spef
-    read_parasitics $spef $corner
-}
+# Each corner is extracted here from the final database, with the factors
+# of extract_routed_parasitics, because the finish renames nets that the
+# ECO's SPEF files still carry under their old names.
+extract_routed_parasitics $build_dir/final_$mode [list $corner]
+set spef $build_dir/final_${mode}_$corner.spef
+check_annotation $spef
 
 set ::clock_tree_built 1
 read_constraints $sdc

@@ -1,11 +1,16 @@
 source flow/lib.tcl
 set corners {slow slow_platform fast fast_platform}
 set database [expr {[info exists ::env(SRAM_DB)] ? $::env(SRAM_DB) : "$build_dir/6_final.odb"}]
-set parasitics [expr {[info exists ::env(SRAM_SPEF)] ? $::env(SRAM_SPEF) : "$build_dir/6_eco"}]
 load_corners $database $corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-read_routed_parasitics $parasitics $corners
+if {[info exists ::env(SRAM_SPEF)]} {
+    set parasitics $::env(SRAM_SPEF)
+    read_routed_parasitics $parasitics $corners
+} else {
+    set parasitics $build_dir/srams
+    extract_routed_parasitics $parasitics $corners
+}
 
 # SRAM PATHS
 # The worst read path from each SRAM's clock pin, and the worst setup and
