@@ -4,7 +4,8 @@ Integration notes
 These notes are for the chip team that places ``mme`` beside the network
 solver and the simulation time base. The ports and their protocol are in
 :doc:`interface`, and the floorplan in :doc:`floorplan`. The figures below
-are those of the signed-off database. A rebuilt layout changes them, and
+are those of the release 1.0 database (``runs/release-1.0.rst``). A rebuilt
+layout changes them, and
 the views of each build state their own.
 
 Outline and supplies
@@ -25,10 +26,8 @@ is for the chip to keep, since the block has no shape on that layer.
 
 The static drop is limited to 3% per rail for block and chip together.
 Sign-off computes the block's part with the chip's TopMetal2 assumed to
-feed every strap at its crossings. The signed-off run measured 0.137% on VDD
-and 0.177% on VSS (2.13 mV), and the release run of sign-off
-(``signoff run signoff/mme.toml --release``) held its recorded figures
-equal (Signed-off run, Sign-off figures). The block therefore takes 0.18%
+feed every strap at its crossings. The release 1.0 run measured 0.174% on
+VDD and 0.252% on VSS (3.02 mV). The block therefore takes 0.25%
 of the 3%, and the chip grid must stay within the rest. The share is to be
 taken again from the record of each later release run.
 
@@ -78,9 +77,9 @@ the sign-off derates of 5% early and late, is:
 corner     mean arrival (ns) register nearest the mean, early   latest register,
                              and late (ns)                     no derates (ns)
 ========== ================= ================================= =================
-slow       2.286             2.138, 2.435                      2.573
-typical    1.475             1.368, 1.582                      1.658
-fast       1.011             0.936, 1.087                      1.148
+slow       2.072             1.929, 2.215                      2.463
+typical    1.338             1.240, 1.436                      1.587
+fast       0.916             0.846, 0.987                      1.080
 ========== ================= ================================= =================
 
 The last column is ``make check-clock`` (limit 2.7 ns, skew at most
@@ -124,7 +123,7 @@ numbers, one file for each mode and corner. Each input delay is its
 budget plus the arrival at the register nearest the mean (the late arrival
 for ``-max``, the early one for ``-min``), and each output delay its budget
 less that arrival. For example, the stream inputs at the slow corner have
-``-max`` 5.3354 ns (2.9 + 2.4354) and ``-min`` 2.1375 ns. The header of
+``-max`` 5.1152 ns (2.9 + 2.2152) and ``-min`` 1.9289 ns. The header of
 each file names its generator, the register and both arrivals. The files
 use only standard SDC commands on ports and clocks, so they also constrain
 an instance of the timing model.

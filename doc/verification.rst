@@ -520,7 +520,8 @@ mechanics of machine 0 have ended or end in the current cycle, its
 predictors have too. It carries the argument of the first bullet below. It
 was stopped at the 20-minute limit, when PDR had reached frame 42 without a
 counterexample (53 in an earlier run, and a solver step is half a clock
-cycle). An earlier run of the product without the lemma, in which the clock
+cycle). A run with ``PROOF_TIMEOUT=5400`` was stopped after 90 minutes at
+frame 45, also without a counterexample. An earlier run of the product without the lemma, in which the clock
 was not yet held to toggle at every step, was also stopped after 20 minutes,
 with 27 of its 29 remaining comparisons proved. Both count as undecided.
 

@@ -139,3 +139,60 @@ round changes          slow setup  fast hold    slow_platf. fast_platf.
 Slow hold ends at 0.115 ns in the kit's view and 0.169 ns in sign-off's.
 Three drivers without a larger size keep output slews of 2.03 to 2.14 ns,
 over the ECO's 2.0 ns threshold and under the kit's limit of 2.507 ns.
+The antenna probe on round 3's layout listed four gates on two cells (at
+200.1 and 200.6), and round 4 put three diodes beside them.
+
+Final layout
+------------
+
+The release run (``runs/release-1.0.rst``) signed off this layout. The SRAM
+paths before and after, by ``make report-srams``:
+
+=============== ============ =============== ===============
+corner          check        old             new
+=============== ============ =============== ===============
+slow            read setup   -0.045          +0.003
+slow_platform   read setup   +0.008          +0.055
+slow            input setup  2.038           1.751
+slow            input hold   0.351           0.403
+fast            input hold   -0.013          +0.056
+fast_platform   input hold   +0.020          +0.088
+=============== ============ =============== ===============
+
+The SRAM input setup gave up 0.29 ns, as planned, and the read paths and
+the input hold gained about as much before the ECO repaired the rest to
+its zero margin. The clock, by ``make check-clock`` and ``make
+report-clock-cells``:
+
+============================= ================= =================
+figure                        old               new
+============================= ================= =================
+slow insertion, skew          2.573, 0.455      2.463, 0.564
+typical insertion, skew       1.658, 0.291      1.587, 0.363
+fast insertion, skew          1.148, 0.197      1.080, 0.232
+SRAM pins, slow               2.314 to 2.420    1.904 to 1.918
+cells driving clock nets      1,492             1,470
+``sg13g2_buf_16`` among them  1,486             1,459
+tree delay buffers            68                47
+delay cells                   0                 4
+clock power (mW)              19.42             18.82
+============================= ================= =================
+
+The SRAMs now lead the latest register by 0.559 ns at the slow corner,
+against the 0.48 ns aimed at the tree stage, because routing moved the
+latest register later by 0.06 ns and the SRAM pins earlier by 0.03 ns. The
+skew of 0.564 ns leaves 0.036 ns to the limit. Sign-off's and the flow's
+final timing are side by side in ``runs/release-1.0.rst``: +0.055 and
++0.002 ns of setup, +0.061 and +0.030 ns of fast hold.
+
+What is left
+------------
+
+* The kit's view closes with +0.002 ns of setup, because the ECO repairs to
+  zero margin. A margin there would be the next change; with 0.05 ns the
+  ECO of commit d2fd97e changed three times the cells.
+* The skew margin is 0.036 ns. The SRAM guard of 0.12 ns took 0.08 ns of
+  routing change.
+* The free clock branch's nets were named like their cells, which the
+  finish now corrects by renaming; the clock-tree script still makes the
+  names.

@@ -38,6 +38,13 @@ committed flow, lane wires     1ff01f3 trial GRT -0.640   -61.18   -0.002 0     
 lane column, lane cores        1ff01f3 place     -0.34    -0.54    -      -        -    752,504    ``lane-region.rst``
 lane column, lane cores        1ff01f3 CTS       -1.930   -11.31   0.032  -        -    854,012    ``lane-region.rst``
 lane column, lane cores        1ff01f3 trial GRT -        -        -      69       -    -          ``lane-region.rst``
+tree trial, SRAM lead          (tree)  CTS       +0.012   0.00     0.022  -        -    -          ``closure-margin.rst``
+tree trial, SRAM lead          (tree)  trial GRT -0.493   -25.00   -0.015 0        -    -          ``closure-margin.rst``
+release, kit view              d4ca819 CTS       +0.107   0.00     0.022  -        -    -          ``closure-margin.rst``
+release, kit view              aa94935 GRT       -0.437   -22.45   -0.004 0        -    -          ``closure-margin.rst``
+release, kit view              aa94935 route     -0.294   -6.22    -0.047 0        0    -          ``closure-margin.rst``
+release, kit view, ECO 3       aa94935 ECO       +0.002   0.00     0.030  0        0    -          ``closure-margin.rst``
+release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0        0    840,760    ``release-1.0.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
@@ -49,3 +56,9 @@ and the rows before sign-off use the flow's own extraction (nominal in the
 first pass, with sign-off's corner factors in the second). The DRC column
 is the detailed router's count, and sign-off's deck count on the sign-off
 rows.
+
+Rows marked (tree) ran the clock-tree script of commit a7c63a2 before its
+change to the rebuffer chains, in a scratch folder. The release rows name
+the commit whose inputs each stage ran on (``release-1.0.rst``); from the
+clock tree on they are timed at the kit's slow corner, and their hold is
+the kit's fast corner.

@@ -13,81 +13,105 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
 ![Routed block](runs/final.png)
 
-The picture (`make picture-final`) shows the signed-off block of commit
-1c57c5e, with the units in separate colours and the fill in grey: the SRAM
-stack in three facing pairs on the east side, the lanes, solver and
-mechanics west of it, and the stream pins on the west edge.
+The picture (`make picture-final`) shows the release 1.0 layout, with the
+units in separate colours and the fill in grey: the SRAM stack in three
+facing pairs on the east side, the lanes, solver and mechanics west of it,
+and the stream pins on the west edge.
 
 ## Status
 
-The block is **signed off**: `make signoff` at commit 1c57c5e, run in one
-build folder, ends in `SIGNOFF PASS mme: 29 passed` (`runs/signed-off.rst`),
-and `make views` wrote every hand-off view from the same database.
-`signoff run --release` on that database also ends in `SIGNOFF PASS`
-(30 passed, its figures equal to those recorded in `runs/signoff.csv`),
-and so does `make signoff` on a clean clone from an empty build folder,
-with every project check and the probe passing.
-The RTL is frozen at commit f9e2d17. The figures below are from the
-run of `make signoff` at commit 1c57c5e.
+Release 1.0 is commit d4ca819, whose flow built the layout. Later commits
+change only documents and run records. `make signoff SIGNOFF_ARGS=--record`
+in a clean clone with an empty build folder ended in `SIGNOFF PASS mme: 28
+passed`, with every project check passing, `signoff run --release` on the
+same database in `SIGNOFF PASS mme: 29 passed` (its record equal), and
+`make views` wrote every hand-off view (`runs/release-1.0.rst`). The clone
+was brought forward three times during that run, each time after a stop in
+routing or sign-off, and make reran only the stages whose inputs had
+changed, so every stage ran on the inputs of commit d4ca819. `signoff run
+--only lock` passes against the locked limits. The RTL is frozen at commit
+f9e2d17. The figures below are from that run.
 
 Closed:
 
 * bit-exact RTL against the Tcl model on all twelve bench runs, on the RTL
-  and on the synthesized and final netlists (gatesim);
+  and on the synthesized and final netlists (gatesim), and the reset bench
+  of two-cycle resets from random start states, in mid-traffic and at every
+  cycle of a step;
 * throughput and latency targets, measured by the bench;
 * coverage (100% of lines and branches) and mutants (28 of 30 and 19 of
-  20), both in CI;
+  20); two of the three surviving mutants are proved equivalent at the
+  ports (`make check-mutants`);
 * equivalence of the final netlist with the synthesized one and with the
   RTL, structure, crossings;
-* setup and hold at every corner in both modes (slow setup +0.008 ns, fast
-  hold +0.020 ns), slew, load and fanout;
+* setup and hold at every corner in both modes, in sign-off's view (slow
+  setup +0.055 ns, fast hold +0.061 ns) and in the flow's own report with
+  the kit's installed Liberty (slow setup +0.002 ns, fast hold +0.030 ns);
+  slew, load and fanout;
 * placement, macros, power grid, routing (no open, short or rule
-  violation), antennas, LVS and DRC with the kit's decks, power (48.6 mW)
-  and static IR drop (0.18%);
-* clocks, constraints and exceptions in both modes; clock insertion
-  (2.573 ns at the slow corner) and skew (0.455 ns) by `make check-clock`;
-* the scan flush through all eight chains, the four-state reset run, and
-  nothing on TopMetal2, each with its check seen to fail on a bad input.
+  violation), antennas, LVS and DRC with the kit's decks, power (48.0 mW)
+  and static IR drop (0.25%);
+* clocks, constraints and exceptions in both modes; clock insertion and
+  skew at every corner by `make check-clock`; the SRAM clocks lead the
+  registers by design and the free-running registers have a branch of
+  four delay cells, in place of 21 delay buffers in series;
+* the scan flush through all eight chains with every functional input
+  toggling, the four-state reset run, nothing on TopMetal2, the hand-off
+  views read back against the final report, each with its check seen to
+  fail on a bad input; the kit's antenna deck without its diode credit
+  lists no gate.
 
 Open and known weaknesses:
 
-* the locked planned size of 62,000 cells is twice the 31,000 cells of the
-  requirements (row `size_lock` in `signoff/pending`; no check fails on it);
-* the timing margins are thin: +0.008 ns on an SRAM read path and
-  +0.020 ns on an SRAM data input's hold. The flow reads the kit's Liberty
-  files (revision 0.1.4), in which the same layout misses setup by
-  0.151 ns and fast hold by 0.013 ns; sign-off reads the flow scripts'
-  platform copy (revision 0.1.3) (`doc/implementation.rst`, ECO);
-* the kit's antenna deck without its diode credit, which sign-off does not
-  run, finds six gates on three nets at ratios of 200.2 to 200.7 against
-  200 (`make probe-antenna`, `runs/signed-off.rst`); sign-off's DRC did not
-  check density;
-* `make signoff` at commit 1c57c5e passed every sign-off and project check
-  but ended with an error in the antenna probe, which could not write its
-  report; the probe was fixed in commit 2eb6393 and run again on the same
-  GDS;
-* the free-clock registers are balanced to the gated trees by 61
-  `sg13g2_buf_16` delay buffers in series;
+* the timing margin in the kit's view is +0.002 ns of setup, because the
+  routed ECO repairs to zero margin; sign-off's view, which reads the flow
+  scripts' platform Liberty (revision 0.1.3), has +0.055 ns;
+* the clock skew at the slow corner is 0.564 ns against 0.6 ns, since the
+  SRAM clocks lead the latest register by 0.559 ns (`runs/closure-margin.rst`);
+* the third surviving mutant (`predictor_finish` machine bit) is
+  equivalent only under a timing lemma that PDR left undecided after 90
+  minutes (`doc/verification.rst`);
+* the lane array is not placed in its own region: three region layouts
+  lost timing and overflowed global routing (`runs/lane-region.rst`);
+* the timing models leave the derates out of their arcs, so they are
+  nominal, and they list the supplies as input pins
+  (`doc/integration.rst`); the LEF carries no antenna figures;
 * the shift-mode scan port budgets are the project's choice, not the
-  requirements';
-* the handed-off SDC sources the sign-off tool's `sdc.tcl`
-  (`doc/integration.rst`);
+  requirements'; sign-off's DRC did not check density;
+* three drivers without a larger size keep output slews of 2.03 to 2.14 ns,
+  under the kit's limit of 2.507 ns.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.008 ns | `runs/signed-off.rst` |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.020 ns, slow +0.230 ns | `runs/signed-off.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.055 ns (sign-off), +0.002 ns (kit's Liberty) | `runs/release-1.0.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.169 ns (sign-off) | `runs/release-1.0.rst` |
 | nine-phase step, both machines | <= 48 cycles | 45.0 | bench `workload` |
 | six-phase step, both machines | <= 24 cycles | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
 | both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,614 synthesized (34,168 logic), planned size now 38,000; 48,472 placed with scan, tree and repair | `doc/spec.rst`, Size |
+| standard cells | about 31,000 planned | 35,614 synthesized (34,168 logic), planned size now 38,000; 48,500 placed with scan, tree and repair | `doc/spec.rst`, Size |
 | utilization at the start | 53% | 53.0% at the floorplan, 58.9% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 2.573 ns, 0.455 ns (slow corner) | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.18% | `runs/signed-off.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/signed-off.rst` |
+| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.463 ns, 0.564 ns; typical 1.587, 0.363; fast 1.080, 0.232 | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.25% | `runs/release-1.0.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 | `runs/release-1.0.rst` |
+
+## Hand-off views
+
+`make views` writes them into `build/mme/views/` from the final database:
+
+| file | content |
+| --- | --- |
+| `mme.gds` | the final layout |
+| `mme.lef` | abstract with pins on their layers and supply pins on TopMetal1 |
+| `mme.v`, `mme.pg.v` | final netlist without fill, and with supply pins |
+| `mme_pins.txt` | every port with its edge, layer and centre |
+| `mme_CORNER.spef` | extracted parasitics, slow, typical and fast |
+| `mme_MODE_CORNER.sdc` | standalone constraints of function and shift mode at each corner, port budgets as numbers |
+| `mme_CORNER.lib` | timing model of the function mode |
+
+`doc/integration.rst` gives what the chip team needs to use them.
 
 ## Layout of the repository
 
@@ -108,19 +132,27 @@ Open and known weaknesses:
 The project needs the installed `signoff` command (version 1.6d), which is
 its sign-off: only `SIGNOFF PASS` from `signoff run signoff/mme.toml` signs
 the block off. It also needs Yosys (with `read_slang`), OpenROAD, Verilator,
-Icarus Verilog, KLayout, Tcl 8.6 and GNU make, and the IHP SG13G2 kit under
-`$PDK_ROOT`.
+Icarus Verilog, KLayout, Tcl 8.6, Python 3 and GNU make, the IHP SG13G2 kit
+under `$PDK_ROOT`, and OpenROAD-flow-scripts under `$FLOW_HOME`, whose
+platform copy of the cell Liberty (the views that sign-off reads) the
+repair stages read as two further corners. `make check-mutants` needs SBY
+with ABC and Z3.
 
 ## Commands
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run and its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in two rounds, `6_eco1` and `6_eco`) |
-| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush, clock insertion and skew, TopMetal2, four-state reset, each with its negative run, and the antenna probe |
+| `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run, the reset bench (`make check-reset`), each with its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in three timing rounds and a diode round, `6_eco1` to `6_eco3` and `6_eco`) |
+| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush with its two negative runs on the scan enable, clock insertion and skew, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, and the antenna probe |
 | `make probe-antenna` | the kit's antenna deck without its diode credit on the final GDS; it lists gates over the ratio of 200 in `build/mme/probe_antenna/summary.txt` and fails only if it cannot run |
-| `make views` | the hand-off views in `build/mme/views/`: GDS, LEF, netlists, SDC of both modes, pin order, and the SPEF and Liberty of each corner |
+| `make report-final` | the final timing of each mode and corner in `build/mme/reports/final_timing.txt`: WNS, TNS and the worst input, output and internal paths |
+| `make views` | the final timing report and the hand-off views in `build/mme/views/`: GDS, LEF, netlists, pin order, the SPEF and Liberty of each corner, and the standalone SDC of both modes at each corner |
+| `make check-views`, `make check-view-pins` | the views read back in OpenSTA against the final report, and the pins of netlist, LEF, pin order and Liberty against each other, each with its negative run (`-bad`) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make report-srams`, `make report-clock-cells` | the worst SRAM read path and SRAM input setup and hold at the four repair corners, and the cells that drive clock nets, on the final database |
+| `make check-mutants` | the equivalence proofs of the surviving mutants and their negative run, about 30 minutes, not in `make test` |
+| `make report-lanes` | wire length of the broadcast, hold, lane result and other lane input nets and the box of every lane, on `LANES_DB` (the placed database unless given), in `build/mme/reports/lanes_*.txt`; `make report-lanes-bad` must see it refuse the unplaced floorplan |
 | `.ci/run` | what CI runs: `make test`, the flow through placement, `signoff run --early` on the placed database and the floorplan checks |
 
 `build/` is a working folder. A stage reruns when the content of its inputs
