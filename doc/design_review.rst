@@ -111,9 +111,11 @@ and rows 17 to 21 from a reading of the layout signed off at commit
        each SRAM pin so that the padded nets keep their slew limit.
      - Hold at the slow and fast corners after the tree, at global route
        and after the routed ECO; sign-off's hold at every corner
-       (``runs/first-pass.rst``, ``runs/signoff.rst``). In the signed-off
-       run the worst hold of the block is an SRAM data input, +0.020 ns at
-       the fast corner (``runs/signed-off.rst``).
+       (``runs/first-pass.rst``, ``runs/signoff.rst``). In the release 1.0
+       run the worst hold of an SRAM input is +0.088 ns in sign-off's view
+       at the fast corner (+0.056 ns in the kit's), after the SRAM clocks
+       were made to lead (``make report-srams``,
+       ``runs/closure-margin.rst``).
    * - 13
      - The SRAM clock-to-output is 5.24 to 5.34 ns, and each cycle of lane
        depth costs one to two cycles of latency.

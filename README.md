@@ -124,7 +124,7 @@ Open and known weaknesses:
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement and the back-end stages |
-| `signoff/` | sign-off configuration, locked limits, open items (`pending`) |
+| `signoff/` | sign-off configuration and the locked limits (no open item is listed) |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
