@@ -14,8 +14,10 @@ How the run went
 The clone was made at commit 9c07498 at 05:02 and brought forward three
 times, each time after the run had been stopped:
 
-* at routing, twice, when global routing and then the antenna repair spent
-  over 20 minutes removing overflow (commits 3df82e6 and aa94935, both in
+* at routing, twice, when the antenna repair before detailed routing spent
+  over 20 minutes removing overflow from the global routes (commit
+  3df82e6, which repairs hold at global route without margin, and commit
+  aa94935, which leaves the overflow to the detailed router, in
   ``flow/route.tcl`` and ``flow/eco.tcl``);
 * after sign-off's parasitics check had failed on three nets of the free
   clock branch whose names were also instance names (commit d4ca819,
@@ -26,9 +28,10 @@ so synthesis to the clock tree ran once, at 9c07498, on inputs equal to
 those of d4ca819, routing and the ECO ran once at aa94935, and the finish,
 sign-off, the project checks and the views ran at d4ca819. Every stage of
 the result therefore ran on the flow of commit d4ca819, which later commits
-leave unchanged. A second clean clone, of commit d4ca819, was started at 07:14 at low
-priority, to repeat the whole run from
-synthesis at one commit. It had not finished when this record was written.
+leave unchanged. A second clean clone, of commit d4ca819, was started at
+07:14 at low priority to repeat the whole run at one commit. Its clock-tree
+and routed timing reports were equal to those of this run, and it had not
+finished when this record was written.
 
 ================================ ============ ==========
 stage                            start        minutes
