@@ -676,10 +676,12 @@ Reset bench
 The reset bench ``tb/mme_reset_tb.sv`` holds the RTL to the reset rules of
 :doc:`interface` (Transfers, Reset). Every reset that it applies is exactly
 two cycles of ``clk`` long, the minimum length. ``tests/reset/run.sh``
-(``make check-reset``, also in ``make test``) writes its cases with
-``model/gen_reset_cases.tcl`` into the build folder, builds the bench in
-Verilator and runs it twelve times, in about 15 s in all. The cases are not
-committed, because the runner writes them again on every run in about 2 s.
+(``make check-reset``, also in ``make test``) builds the bench in
+Verilator and runs it twelve times, in about 15 s in all. Its three cases
+(``reset_start``, ``reset_sweep``, ``reset_traffic``) are generated into
+``tests/cases`` by ``model/gen_reset_cases.tcl`` and committed, and ``make
+test`` regenerates them and fails if they differ. The broken cases of the
+negative runs are written into the build folder.
 
 Verilator builds the bench with ``--x-initial unique``, and each run passes
 ``+verilator+rand+reset+2`` with a seed of its own, so that every register
