@@ -48,9 +48,9 @@ pins                      edge    layer    order
 ``s_axis_*``              west    Metal3   north half, ``flow/pin_order.tcl``
 ``m_axis_*``              west    Metal3   south half, ``flow/pin_order.tcl``
 ``clk``                   north   Metal4   middle of the edge
-``tbase_step``,           north   Metal4   beside ``clk``
-``tbase_hold``, ``rst_n``,
-``scan_en``
+``tbase_step``            north   Metal4   beside ``clk``
+``tbase_hold``            north   Metal4   beside ``clk``
+``rst_n``, ``scan_en``    north   Metal4   beside ``clk``
 ``scan_in``, ``scan_out`` north   Metal4   west part of the edge
 ========================= ======= ======== ==================================
 
@@ -73,14 +73,13 @@ Clock
 The block has its own tree. The mean arrival at the block's registers, with
 the sign-off derates of 5% early and late, is:
 
-========== ================= ================================= =================
-corner     mean arrival (ns) register nearest the mean, early   latest register,
-                             and late (ns)                     no derates (ns)
-========== ================= ================================= =================
-slow       2.072             1.929, 2.215                      2.463
-typical    1.338             1.240, 1.436                      1.587
-fast       0.916             0.846, 0.987                      1.080
-========== ================= ================================= =================
+======= ================= ========================================== ===============================
+corner  mean arrival (ns) register nearest the mean, early and late   latest register, no derates
+======= ================= ========================================== ===============================
+slow    2.072             1.929, 2.215                               2.463
+typical 1.338             1.240, 1.436                               1.587
+fast    0.916             0.846, 0.987                               1.080
+======= ================= ========================================== ===============================
 
 The last column is ``make check-clock`` (limit 2.7 ns, skew at most
 0.6 ns). The chip's tree must deliver ``clk`` to the solver's and the time

@@ -14,13 +14,13 @@ SRAM clock lead
 Both worst paths of the old layout sat at the SRAMs. ``make report-srams``
 on it (``SRAM_DB`` on the old database) gave:
 
-=============== ============================================== ====== ===========
-corner          check                                          kit    sign-off
-=============== ============================================== ====== ===========
-slow            read, SRAM 4 ``A_DOUT[56]`` to ``shape_flat``  -0.045 +0.008
-slow            input setup, ``mask_low_q`` to SRAM 1 ``A_BM``  2.038  2.101
-fast            input hold, ``data_q[44]`` to SRAM 5 ``A_DIN``  -0.013 +0.020
-=============== ============================================== ====== ===========
+=============== ================================================ ====== ========
+corner          check                                            kit    sign-off
+=============== ================================================ ====== ========
+slow            read, SRAM 4 ``A_DOUT[56]`` to ``shape_flat``    -0.045 +0.008
+slow            input setup, ``mask_low_q`` to SRAM 1 ``A_BM``   2.038  2.101
+fast            input hold, ``data_q[44]`` to SRAM 5 ``A_DIN``   -0.013 +0.020
+=============== ================================================ ====== ========
 
 The SRAM clock pins were aimed at the median register arrival, although
 the inputs had 2 ns of setup to spare. The tap is now the earliest one that
