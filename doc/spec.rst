@@ -59,26 +59,26 @@ Number formats
 All values are two's complement integers. The step arithmetic is defined on
 the integers below, and their physical scaling is chosen by the solver.
 
-============= ====== ======================================================
-quantity      bits   scaling
-============= ====== ======================================================
-voltage v     18     1 LSB = V_lsb, full scale 2^17 V_lsb
-flux psi      32     1 LSB = V_lsb / 2 (volt-steps), range 2^30 V_lsb
-flux f        18     psi rounded by 2^14, 1 LSB = 2^13 V_lsb
-current i, x  18     1 LSB = I_lsb
-VSD T         18     12 fraction bits
-inverse       18     16 fraction bits (current per broadcast flux LSB)
+============== ====== ======================================================
+quantity       bits   scaling
+============== ====== ======================================================
+voltage v      18     1 LSB = V_lsb, full scale 2^17 V_lsb
+flux psi       32     1 LSB = V_lsb / 2 (volt-steps), range 2^30 V_lsb
+flux f         18     psi rounded by 2^14, 1 LSB = 2^13 V_lsb
+current i, x   18     1 LSB = I_lsb
+VSD T          18     12 fraction bits
+inverse        18     16 fraction bits (current per broadcast flux LSB)
 inductance g
-resistance res 18    11 fraction bits (flux LSB per current LSB)
-shape s       16     back-EMF per speed LSB, 11 fraction bits (see below)
-speed W       32     1 LSB = 2^-8 angle LSB per step
-speed w       18     W rounded by 2^12
-angle theta   32     unsigned, 1 LSB = 2^-32 electrical revolution
-torque tau    18     products shape x current rounded by 2^16
-kinv          18     speed LSB per torque LSB, 16 fraction bits
-tload         18     torque LSB
-accumulator   44     every sum below fits in 44 bits (see range)
-============= ====== ======================================================
+resistance res 18     11 fraction bits (flux LSB per current LSB)
+shape s        16     back-EMF per speed LSB, 11 fraction bits (see below)
+speed W        32     1 LSB = 2^-8 angle LSB per step
+speed w        18     W rounded by 2^12
+angle theta    32     unsigned, 1 LSB = 2^-32 electrical revolution
+torque tau     18     products shape x current rounded by 2^16
+kinv           18     speed LSB per torque LSB, 16 fraction bits
+tload          18     torque LSB
+accumulator    44     every sum below fits in 44 bits (see range)
+============== ====== ======================================================
 
 Notation: ``rsat(x, n, w)`` is x divided by 2^n, rounded to nearest with ties
 away from zero, then saturated to a signed w-bit value. In integers,
@@ -117,12 +117,12 @@ Accumulator range
 We checked the largest magnitude of every sum against the 44-bit
 accumulator, whose range is 2^43:
 
-* forward VSD: |P << 11| at most 2^42, nine products |T v| below
+* forward VSD: ``|P << 11|`` at most 2^42, nine products ``|T v|`` below
   2^12 x 2^17, total below 2^42 + 2^33;
 * current: two products of at most 2^34 each;
 * inverse VSD: nine products below 2^29 each;
-* predictor: |psi << 11| at most 2^42 plus two products of at most 2^34;
-* torque: eight products of at most 2^32 plus |tload << 16| at most 2^33;
+* predictor: ``|psi << 11|`` at most 2^42 plus two products of at most 2^34;
+* torque: eight products of at most 2^32 plus ``|tload << 16|`` at most 2^33;
 * speed: one product of at most 2^34.
 
 No sum can leave the accumulator, so the accumulators add without
