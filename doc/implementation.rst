@@ -263,7 +263,11 @@ Finish
 
 ``flow/finish.tcl`` fills the rows with plain fill cells
 (``sg13g2_fill_1`` to ``_8``), because the kit's decap cells break its
-Metal1 spacing rule, and writes the final database and DEF. KLayout streams
+Metal1 spacing rule, and writes the final database and DEF. Before that it
+renames every net that has the name of an instance, because a SPEF reader
+takes ``NAME:PIN`` of such an instance for a node of the net. The clock-tree
+stage names the nets of the free-running branch like their delay cells,
+and sign-off's parasitics check found three of them without parasitics. KLayout streams
 the GDS with the kit's technology file and layer map in place and the kit's
 cell and SRAM layouts. ``make check-gds`` fails on any shape on TopMetal2 or
 TopVia2, in any cell, and ``make check-gds-bad`` succeeds only if that check
