@@ -177,11 +177,12 @@ files: ``sg13g2_stdcell`` revision 0.1.4 (dated 4 November 2025) and
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` revision 1.0.4 (dated 22 February 2023).
 Sign-off reads the copy of the flow scripts' platform instead, whose
 ``sg13g2_stdcell`` files are revision 0.1.3 (dated 13 June 2025). That
-copy's SRAM files state the same revision 1.0.4 but differ from the kit's
-in content. On the same database the flow's view is the more pessimistic
-(:doc:`implementation`): the final report reads setup -0.151 ns at the
-slow corner and hold -0.013 ns at the fast corner where sign-off reads
-+0.008 and +0.020 ns. Both paths lie inside the block.
+copy's SRAM files state the same revision 1.0.4 and differ from the kit's
+only in the output load limit, which they give as 6.4e-14 in picofarads.
+The flow repairs in both revisions (:doc:`implementation`). On the release
+1.0 database the flow's final report reads setup +0.002 ns at the slow
+corner and hold +0.030 ns at the fast corner, where sign-off reads +0.055
+and +0.061 ns. Both worst paths lie inside the block.
 
 A few things need the chip team's attention:
 
