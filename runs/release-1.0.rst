@@ -29,9 +29,12 @@ those of d4ca819, routing and the ECO ran once at aa94935, and the finish,
 sign-off, the project checks and the views ran at d4ca819. Every stage of
 the result therefore ran on the flow of commit d4ca819, which later commits
 leave unchanged. A second clean clone, of commit d4ca819, was started at
-07:14 at low priority to repeat the whole run at one commit. Its clock-tree
-and routed timing reports were equal to those of this run, and it had not
-finished when this record was written.
+07:14 at low priority and ran ``make signoff SIGNOFF_ARGS=--record`` from an
+empty build folder at that one commit. Its clock-tree, routed and ECO
+timing reports are equal to those of this run, its sign-off ended at 09:08
+in the same ``SIGNOFF PASS mme: 28 passed``, and the 16 figures it wrote
+are equal to those of ``runs/signoff.csv``. Its project checks were still
+running when this record was written.
 
 ================================ ============ ==========
 stage                            start        minutes
@@ -145,4 +148,4 @@ What was not run
 * ``make check-mutants``, which takes about 30 minutes, ran separately on
   the RTL (``doc/verification.rst``); one of its proofs is undecided.
 * Sign-off's DRC did not check density, and the layout has no metal fill.
-* The repeat of the whole run from synthesis at one commit had not ended.
+* The project checks of the repeat run at one commit had not ended.
