@@ -33,8 +33,9 @@ leave unchanged. A second clean clone, of commit d4ca819, was started at
 empty build folder at that one commit. Its clock-tree, routed and ECO
 timing reports are equal to those of this run, its sign-off ended at 09:08
 in the same ``SIGNOFF PASS mme: 28 passed``, and the 16 figures it wrote
-are equal to those of ``runs/signoff.csv``. Its project checks were still
-running when this record was written.
+are equal to those of ``runs/signoff.csv``. Its project checks and the
+probe all passed too (``gates over the limit: 0``), and ``make signoff``
+exited with status 0 at 09:35, 141 minutes after the start.
 
 ================================ ============ ==========
 stage                            start        minutes
@@ -148,4 +149,3 @@ What was not run
 * ``make check-mutants``, which takes about 30 minutes, ran separately on
   the RTL (``doc/verification.rst``); one of its proofs is undecided.
 * Sign-off's DRC did not check density, and the layout has no metal fill.
-* The project checks of the repeat run at one commit had not ended.

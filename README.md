@@ -29,8 +29,9 @@ same database in `SIGNOFF PASS mme: 29 passed` (its record equal), and
 was brought forward three times during that run, each time after a stop in
 routing or sign-off, and make reran only the stages whose inputs had
 changed, so every stage ran on the inputs of commit d4ca819. A second
-clean clone of d4ca819 repeated the whole run at that one commit and its
-sign-off wrote the same figures. `signoff run --only lock` passes against
+clean clone of d4ca819 repeated the whole `make signoff` at that one commit
+in 141 minutes, to the same verdict and figures, with every project check
+passing. `signoff run --only lock` passes against
 the locked limits. The RTL is frozen at commit
 f9e2d17. The figures below are from that run.
 
