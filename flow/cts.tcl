@@ -56,7 +56,11 @@ puts "Free-running registers: [llength $free_pins] taken off clk"
 # take at most 8 sinks. Branches are buffered every 200 um, because 100 um
 # took insertion at the slow corner to 2.77 ns, over its limit of 2.7 ns.
 set tree_start [clock seconds]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# Leaf clusters get sg13g2_buf_8, not the builder's choice of buf_16, to
+# save clock power (about 1 mW on the workload) at the same insertion delay;
+# buf_4 leaves put the latest register 0.25 ns later, near the 2.7 ns limit.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -repair_clock_nets
 
@@ -230,8 +234,9 @@ proc pin_buffer {name master pin} {
 # path (5.46 ns clock to output at the slow corner) and the hold at their
 # inputs bind, while their input setup has 2 ns to spare. How early is
 # bounded by the 0.6 ns skew limit over registers and SRAMs together, less
-# a guard of 0.12 ns for the routed wires: each SRAM keeps the earliest tap
-# that arrives no more than 0.48 ns before the latest register.
+# a guard of 0.12 ns, less the 0.08 ns by which routing widened the lead
+# in release 1.0 (0.48 ns here, 0.559 ns routed): each SRAM keeps the
+# earliest tap that arrives no more than 0.40 ns before the latest register.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -243,7 +248,7 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
 set arrivals [lsort -real $arrivals]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set latest [lindex $arrivals end]
-set sram_lead 0.48
+set sram_lead 0.40
 set target [expr {$latest - $sram_lead}]
 
 set file [open $report_dir/cts_sram_leaves.txt w]
@@ -355,7 +360,7 @@ proc build_delay_chain {cells} {
         $cell setLocation $free_x $free_y
         $cell setPlacementStatus PLACED
         [$cell findITerm A] connect $net
-        set net [odb::dbNet_create $block "free_clock_delay_$index"]
+        set net [odb::dbNet_create $block "free_clock_delay_${index}_net"]
         $net setSigType CLOCK
         [$cell findITerm X] connect $net
         incr index
@@ -368,7 +373,7 @@ proc remove_delay_chain {} {
     [$free_buffer findITerm A] disconnect
     for {set index 0} {[set cell [$block findInst "free_clock_delay_$index"]] ne "NULL"} {incr index} {
         odb::dbInst_destroy $cell
-        odb::dbNet_destroy [$block findNet "free_clock_delay_$index"]
+        odb::dbNet_destroy [$block findNet "free_clock_delay_${index}_net"]
     }
 }
 

@@ -166,8 +166,10 @@ if {$eco_round < 4} {
     # (above). The SPEF already carries sign-off's corner factors, so the
     # margins are small. With 0.05 for setup and 0.10 for hold, the ECO changed
     # 990 cells and 4,269 nets, and its detailed route took 4,075 s; with
-    # these, round 1 changed 337 cells and 816 nets and routed in 389 s.
-    repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -verbose
+    # these, round 1 changed 337 cells and 816 nets and routed in 389 s. The
+    # 5 ps of setup margin keeps the kit's view, the tighter one, above the
+    # +0.002 ns that release 1.0 ended at with none.
+    repair_timing -setup -setup_margin 0.005 -sequence sizeup,swap -verbose
     repair_timing -hold -hold_margin 0.03 -verbose
 
     # Slew and load limits: the driver of each net that breaks one is sized up

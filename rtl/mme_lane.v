@@ -40,16 +40,24 @@ module mme_lane (
         .clock_out(clock_accumulate)
     );
 
+    // The sum and result registers are read only for the last term of a dot
+    // product, so their gates open only when the write flag reaches them.
+    // The flags themselves follow every valid cycle on the free clock.
+    reg  write_accumulate;
+    reg  write_sum;
+    wire load_sum = enable_sum & write_accumulate;
+    wire load_result = enable_result & write_sum;
+
     mme_clkgate gate_sum (
         .clock_in(clock),
-        .enable(enable_sum),
+        .enable(load_sum),
         .test_enable(scan_enable),
         .clock_out(clock_sum)
     );
 
     mme_clkgate gate_result (
         .clock_in(clock),
-        .enable(enable_result),
+        .enable(load_result),
         .test_enable(scan_enable),
         .clock_out(clock_result)
     );
@@ -128,7 +136,6 @@ module mme_lane (
 
     reg [43:0] accumulator_sum;
     reg [43:0] accumulator_carry;
-    reg        write_accumulate;
 
     wire [18:0]  operand_row = {operand_local[17], operand_local};
     wire [395:0] row_flat;
@@ -195,11 +202,15 @@ module mme_lane (
 
     // STAGE 3: CARRY-PROPAGATE ADD OF THE SUM
     reg [43:0] sum_q;
-    reg        write_sum;
 
     always @(posedge clock_sum) begin
         sum_q <= accumulator_sum + accumulator_carry;
-        write_sum <= write_accumulate;
+    end
+
+    always @(posedge clock) begin
+        if (enable_sum) begin
+            write_sum <= write_accumulate;
+        end
     end
 
     // STAGE 4: NARROWING OF THE STAGE'S KIND, REGISTERED BEFORE THE LONG WIRES TO THE DESTINATIONS
@@ -224,7 +235,12 @@ module mme_lane (
 
     always @(posedge clock_result) begin
         result_q <= result_next;
-        write_result <= write_sum;
+    end
+
+    always @(posedge clock) begin
+        if (enable_result) begin
+            write_result <= write_sum;
+        end
     end
 
     assign result_write = write_result;
