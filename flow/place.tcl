@@ -8,7 +8,9 @@ set_routing_layers -signal $signal_layers
 # GLOBAL PLACEMENT
 # At a density of 0.60 the placer spread lane logic into the rows beside the
 # SRAM stack, a millimetre from its registers. 0.70 keeps each lane together.
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# The default density penalty step (max_phi_coef 1.05) diverged in a capture
+# region after the lanes' gating change (GPL-0307); 1.03 converges.
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 -max_phi_coef 1.03
 
 # PORT BUFFERS
 # buffer_ports skips scan_en because function mode holds it by case
