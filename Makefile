@@ -27,7 +27,7 @@ final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
 	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
-	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-srams report-clock-cells picture-final signoff views report-final \
+	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-srams report-clock-cells report-power picture-final signoff views report-final \
 	check-views check-views-bad check-view-pins check-view-pins-bad clean FORCE
 
 # TESTS
@@ -187,7 +187,7 @@ $(VIEWS)/mme_func_%.sdc: $(VIEWS)/mme_%.spef
 $(VIEWS)/mme_shift_%.sdc: $(VIEWS)/mme_%.spef
 	BUILD_DIR=$(BUILD) VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/views_shift_$*.log
 
-$(VIEWS)/mme_%.lib: $(VIEWS)/mme_%.spef $(VIEWS)/mme_func_%.sdc
+$(VIEWS)/mme_%.lib $(BUILD)/views_model_%.written.lib: $(VIEWS)/mme_%.spef $(VIEWS)/mme_func_%.sdc
 	BUILD_DIR=$(BUILD) VIEW_CORNER=$* VIEW_PART=model $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*_model.log
 
 $(VIEWS)/mme.gds: $(BUILD)/6_final.gds
@@ -198,9 +198,9 @@ $(VIEWS)/mme.gds: $(BUILD)/6_final.gds
 # In plain OpenSTA, one session a mode and corner: the netlist with the
 # corner's SPEF and hand-off SDC must give the final report's slacks within
 # 1 ps (TNS within 5 ps, from budgets rounded to 0.1 ps). The timing model
-# leaves the derates out of its arcs, so it is held to the netlist on
-# nominal delays, within 50 ps at the ports: its arcs are characterized at
-# a clock and data slew of zero and have no slew index.
+# is read with the same SDC, derates included, and held to the netlist
+# within 50 ps at the ports: its arcs are characterized at a clock and data
+# slew of zero and have no slew index.
 STA := sta -no_init -no_splash -exit
 VIEW_CHECK := $(BUILD)/views_check
 VIEW_TOLERANCE := 0.001
@@ -215,20 +215,19 @@ check-views: views
 			python3 flow/timing_table.py compare $(REPORTS)/final_timing_$${mode}_$$corner.txt \
 				$(VIEW_CHECK)/netlist_$${mode}_$$corner.txt --tolerance $(VIEW_TOLERANCE) || status=1; \
 		done; \
-		echo "== model func $$corner, nominal"; \
-		for view in netlist model; do \
-			BUILD_DIR=$(BUILD) READ_VIEW=$$view READ_MODE=func READ_CORNER=$$corner READ_DERATES=0 \
-				READ_RESULT=$(VIEW_CHECK)/nominal_$${view}_func_$$corner.txt $(STA) flow/read_back.tcl \
-				> $(VIEW_CHECK)/nominal_$${view}_func_$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/nominal_$${view}_func_$$corner.log; status=1; }; \
-		done; \
-		python3 flow/timing_table.py compare $(VIEW_CHECK)/nominal_netlist_func_$$corner.txt \
-			$(VIEW_CHECK)/nominal_model_func_$$corner.txt --tolerance $(MODEL_TOLERANCE) --groups input output || status=1; \
+		echo "== model func $$corner"; \
+		BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=$$corner $(STA) flow/read_back.tcl \
+			> $(VIEW_CHECK)/model_func_$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/model_func_$$corner.log; status=1; continue; }; \
+		python3 flow/timing_table.py compare $(VIEW_CHECK)/netlist_func_$$corner.txt \
+			$(VIEW_CHECK)/model_func_$$corner.txt --tolerance $(MODEL_TOLERANCE) --groups input output || status=1; \
 	done; exit $$status
 
 # The read-back must reject a copy of the slow SPEF in which the net of the
 # worst output path carries ten times its capacitance, and name that path.
+# It must also reject the slow model as write_timing_model gives it, with
+# nominal arcs, at the worst input setup path.
 VIEW_BAD := $(VIEW_CHECK)/bad
-check-views-bad: views
+check-views-bad: views $(BUILD)/views_model_slow.written.lib
 	@mkdir -p $(VIEW_BAD)
 	python3 tests/views_bad/scale_net.py $(VIEWS)/mme_slow.spef $(VIEW_BAD)/mme_slow.spef \
 		$$(awk '$$1 == "setup" && $$2 == "output" {print $$NF}' $(REPORTS)/final_timing_func_slow.txt) 10
@@ -239,25 +238,47 @@ check-views-bad: views
 		cat $(VIEW_BAD)/compare.log; echo "check-views-bad: the scaled net passed"; exit 1; fi
 	@grep "^FAIL setup output" $(VIEW_BAD)/compare.log
 	@echo "check-views-bad: the scaled net was rejected"
+	BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=slow READ_LIB=$(BUILD)/views_model_slow.written.lib \
+		READ_RESULT=$(VIEW_BAD)/nominal_model_func_slow.txt $(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back_nominal.log 2>&1
+	@if python3 flow/timing_table.py compare $(REPORTS)/final_timing_func_slow.txt $(VIEW_BAD)/nominal_model_func_slow.txt \
+		--tolerance $(MODEL_TOLERANCE) --groups input output > $(VIEW_BAD)/compare_nominal.log; then \
+		cat $(VIEW_BAD)/compare_nominal.log; echo "check-views-bad: the nominal model passed"; exit 1; fi
+	@grep "^FAIL setup input" $(VIEW_BAD)/compare_nominal.log
+	@echo "check-views-bad: the nominal model was rejected"
 
 # PINS
 # Every port of the netlist must be a pin of the abstract on its edge and
-# layer and a line of the pin order, with the same pins and directions in
-# each timing model, and the abstract must keep to its layers.
+# layer, with the antenna figures of its direction, and a line of the pin
+# order. Each timing model must have the same signal pins and directions
+# and the supplies as pg_pins, and the abstract must keep to its layers.
+MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib)
 check-view-pins: views
-	python3 flow/check_view_pins.py $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib)
+	python3 flow/check_view_pins.py $(VIEWS) $(MODELS)
 
-# The check must reject a copy of the abstract with the first pin of the west
-# edge moved to the north edge, and name that pin.
+# The check must reject, and name the pin in each case, a copy of the
+# abstract with the first pin of the west edge moved to the north edge, a
+# copy of the abstract without the antenna figures of one input, and a copy
+# of the slow model with VDD as an input pin.
 PINS_BAD := $(VIEW_CHECK)/pins_bad
 check-view-pins-bad: views
 	@mkdir -p $(PINS_BAD)
 	python3 tests/views_bad/move_pin.py $(VIEWS)/mme.lef $(VIEWS)/mme_pins.txt $(PINS_BAD)/mme.lef > $(PINS_BAD)/move.log
-	@if python3 flow/check_view_pins.py --lef $(PINS_BAD)/mme.lef $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib) \
-		> $(PINS_BAD)/check.log 2>&1; then \
+	@if python3 flow/check_view_pins.py --lef $(PINS_BAD)/mme.lef $(VIEWS) $(MODELS) > $(PINS_BAD)/check.log 2>&1; then \
 		cat $(PINS_BAD)/check.log; echo "check-view-pins-bad: the moved pin passed"; exit 1; fi
 	@grep "^FAIL " $(PINS_BAD)/check.log | grep -F "$$(cat $(PINS_BAD)/move.log) is on the north edge"
 	@echo "check-view-pins-bad: the moved pin was rejected"
+	python3 tests/views_bad/drop_antenna.py $(VIEWS)/mme.lef $(PINS_BAD)/antenna.lef > $(PINS_BAD)/antenna.log
+	@if python3 flow/check_view_pins.py --lef $(PINS_BAD)/antenna.lef $(VIEWS) $(MODELS) > $(PINS_BAD)/check_antenna.log 2>&1; then \
+		cat $(PINS_BAD)/check_antenna.log; echo "check-view-pins-bad: the pin without antenna figures passed"; exit 1; fi
+	@grep -Fx "FAIL $$(cat $(PINS_BAD)/antenna.log) has no ANTENNAGATEAREA in the LEF" $(PINS_BAD)/check_antenna.log
+	@echo "check-view-pins-bad: the pin without antenna figures was rejected"
+	python3 tests/views_bad/supply_pin.py $(VIEWS)/mme_slow.lib $(PINS_BAD)/mme_slow.lib VDD > $(PINS_BAD)/supply.log
+	@if python3 flow/check_view_pins.py $(VIEWS) $(PINS_BAD)/mme_slow.lib $(filter-out %_slow.lib,$(MODELS)) \
+		> $(PINS_BAD)/check_supply.log 2>&1; then \
+		cat $(PINS_BAD)/check_supply.log; echo "check-view-pins-bad: the supply as an input pin passed"; exit 1; fi
+	@grep -F "FAIL $(PINS_BAD)/mme_slow.lib: $$(cat $(PINS_BAD)/supply.log) is a signal pin (input), not a pg_pin" \
+		$(PINS_BAD)/check_supply.log
+	@echo "check-view-pins-bad: the supply as an input pin was rejected"
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
@@ -422,6 +443,17 @@ report-srams: $(BUILD)/6_final.odb
 report-clock-cells: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/report_clock_cells.tcl 2>&1 | tee $(LOGS)/report_clock_cells.log
+
+# Power of the final layout by kind, unit and clock gate, on the activity
+# and typical parasitics of the last sign-off run (build/signoff/mme).
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+POWER_RUN ?= final layout at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+report-power: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
+		$(OPENROAD) flow/report_power.tcl > $(LOGS)/report_power.log 2>&1 || { tail -5 $(LOGS)/report_power.log; exit 1; }
+	python3 flow/power_table.py $(REPORTS)/power "$(POWER_RUN)"
 
 # PICTURE
 # The layout picture of the placed block for the README, drawn offscreen.

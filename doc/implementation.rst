@@ -283,9 +283,10 @@ Hand-off views
 file                               content
 ================================== ==========================================
 ``mme.gds``                        the final layout
-``mme.lef``                        abstract, pins on their layers, supply
-                                   pins on TopMetal1, Metal1 to TopMetal1
-                                   closed over the block's shapes
+``mme.lef``                        abstract, pins on their layers with
+                                   antenna figures, supply pins on
+                                   TopMetal1, Metal1 to TopMetal1 closed
+                                   over the block's shapes
 ``mme.v``, ``mme.pg.v``            final netlist without fill, and with
                                    supply pins
 ``mme_pins.txt``                   every port with its edge, layer and centre
@@ -314,8 +315,19 @@ The model is written from the function mode's hand-off SDC without its
 driving cells, because ``write_timing_model`` counts an input's driver into
 every arc of that input (0.10 ns on the clock at the slow corner, about
 0.03 ns on a data input). It also leaves the derates out of its arcs, so
-the model is nominal. :doc:`integration` gives what that means for the
-chip.
+each setup and hold arc is timed again in the same session with every input
+at 0 ns, first with the derates and then without them. The second must give
+the written arc within 0.1 ps, and the first replaces it. The path
+exceptions are removed for this, as the written ``rst_n`` arc counts the
+clock insertion. The supplies, which the tool writes as input pins, become
+``pg_pin`` groups at the corner's voltage. :doc:`integration` gives what
+that means for the chip.
+
+The abstract's antenna figures come from the nets of the final database and
+the kit's cell and SRAM LEF. Each signal pin gets the sum of the gate areas
+and of the diffusion areas of the cell pins on its net, on the layer of the
+pin. A cell pin without figures, an input without a gate or an output
+without a driver's diffusion stops the session.
 
 Final timing
 ------------

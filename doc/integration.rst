@@ -58,13 +58,34 @@ The solver abuts the west edge, and its pins must follow the same order,
 which ``flow/pin_order.tcl`` gives from north to south. ``mme_pins.txt``
 gives every pin's centre.
 
-The LEF carries no antenna figures (no ``ANTENNAGATEAREA`` or
-``ANTENNADIFFAREA`` on any pin), so the chip's router cannot count the
-block's gates and diodes into the wires it draws to the pins. Most pins
-connect to one ``sg13g2_buf_4`` (the netlist has 70 input and 65 output
-port buffers), and ``clk`` goes to the root clock gate. The
-chip's wire to a pin must therefore be checked against the gate area of
-that cell from the kit's LEF, with no diode counted on the block's side.
+Every signal pin of the LEF carries the antenna figures of the cells on its
+net inside the block, so that the chip's router can count them into the
+wire it draws to the pin. An input has the sum of the gate areas of the
+cell inputs on its net (``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``), an
+output the diffusion area of its driver (``ANTENNADIFFAREA``). The figures
+are written as in the kit's cell LEF, with the layer of the pin.
+``flow/views.tcl`` finds the cells from the nets of the final database and
+takes each cell pin's area from the kit's cell and SRAM LEF. No port net
+reaches an antenna diode or an SRAM pin, so no input has a diffusion area.
+On the release 1.0 database the figures are:
+
+================================================ ============================= ============
+pins                                             cells on the net              area (um2)
+================================================ ============================= ============
+``s_axis_tdata`` (51 bits), ``s_axis_tlast``,    ``sg13g2_dlygate4sd3_1``      gate 0.1092
+``scan_in``, ``tbase_step``, ``tbase_hold``
+``s_axis_tdata`` (13 bits), ``s_axis_tvalid``,   ``sg13g2_buf_4``              gate 0.3146
+``m_axis_tready``, ``rst_n``, ``scan_en``
+``clk``                                          ``sg13g2_slgcp_1``,           gate 0.507
+                                                 ``sg13g2_dlygate4sd3_1``
+``m_axis_tdata`` (62 bits), ``m_axis_tlast``,    ``sg13g2_buf_4``              diff 1.4136
+``m_axis_tvalid``, ``s_axis_tready``,
+``scan_out``
+``m_axis_tdata[61]``, ``m_axis_tdata[62]``       ``sg13g2_tielo``              diff 0.2992
+================================================ ============================= ============
+
+The LEF gives no partial metal area for the block's own wire from a pin to
+these cells, so the chip's check counts only the chip's wires.
 
 Clock
 -----
@@ -160,9 +181,10 @@ Views
 file                        content
 =========================== ==================================================
 ``mme.gds``                 the final layout
-``mme.lef``                 abstract: pins on their layers, supply pins on
-                            TopMetal1, Metal1 to TopMetal1 closed over the
-                            block's shapes
+``mme.lef``                 abstract: pins on their layers with their
+                            antenna figures, supply pins on TopMetal1,
+                            Metal1 to TopMetal1 closed over the block's
+                            shapes
 ``mme.v``, ``mme.pg.v``     final netlist without fill, and with supply pins
 ``mme_pins.txt``            every signal pin with its edge, layer and centre
 ``mme_CORNER.spef``         extracted parasitics of the slow, typical and
@@ -190,14 +212,35 @@ A few things need the chip team's attention:
   ``clk`` included, because ``write_timing_model`` counts an input's driver
   into every arc of that input. The chip's own drivers are then counted
   once.
-* The models leave the derates out of every arc, so they describe nominal
-  delays. On the derated constraints the slow model reads the worst input
-  setup slack 0.24 ns and the worst input hold slack 0.15 ns higher than the
-  netlist. The chip must apply its own on-chip variation to the model's
-  paths, or time the interface with the netlist and SPEF.
+* The setup and hold arcs carry the block's sign-off derates (0.95 early
+  and 1.05 late on cell and net delays, ``constraints/func.sdc``). For setup
+  the data path inside the block is taken late and its clock insertion
+  early, for hold the reverse. ``write_timing_model`` leaves every derate
+  out, and no factor on a check arc can stand in for them, because the arc
+  is the data delay less the clock insertion. ``flow/views.tcl`` therefore
+  times each check again, once without the derates, which must give the
+  written arc within 0.1 ps, and once with them, which replaces it. At the
+  slow corner this raises the setup arcs by 0.108 to 0.243 ns and the hold
+  arcs by 0.106 to 0.159 ns.
+* The clock-to-output and clock tree arcs are nominal, because one arc
+  serves both setup and hold at the chip. The chip must derate them as cell
+  delays of the block's instance, 1.05 late and 0.95 early (a global
+  ``set_timing_derate -cell_delay`` does so), and must set no
+  ``-cell_check`` derate on the instance, which would count the block's
+  derates twice. The header of each model says the same. Read in this way
+  with the hand-off SDC, the models give the netlist's worst slacks at the
+  ports within 43 ps.
+* The ``rst_n`` arc counts the block's clock insertion, while the hand-off
+  SDC times ``rst_n`` with a max delay that ignores clock latency. The
+  model therefore reads the reset release with 6.66 ns of slack at the
+  slow corner, where the netlist has 4.69 ns. That budget must be taken
+  from the netlist.
 * The models' arcs have no slew index and are characterized at zero slew
   on every input.
-* The models list ``VDD`` and ``VSS`` as input pins, not as supply pins.
+* ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
+  ``primary_ground``) with a ``voltage_map`` at the corner's voltage (1.08,
+  1.20 and 1.32 V), and every signal pin names both as its related power
+  and ground pin.
 
 Rebuilding and checks
 ---------------------
@@ -213,14 +256,20 @@ target                           what it does
 ``make check-views``             reads the netlist, each corner's SPEF and
                                  SDC in plain OpenSTA and holds every slack
                                  to the final report within 1 ps, and each
-                                 model to the netlist on nominal delays
-                                 within 50 ps at the ports
+                                 model, read with the same SDC and derates,
+                                 to the netlist within 50 ps at the ports
 ``make check-views-bad``         the same read-back must reject a SPEF copy
-                                 with one net's capacitance scaled
+                                 with one net's capacitance scaled, and the
+                                 slow model with the nominal arcs of
+                                 ``write_timing_model``
 ``make check-view-pins``         every netlist port is a LEF pin on its edge
-                                 and layer and in ``mme_pins.txt``, the models
-                                 have the same pins and directions, and the
-                                 LEF keeps to its layers
+                                 and layer with the antenna figure of its
+                                 direction and in ``mme_pins.txt``, the
+                                 models have the same pins and directions
+                                 and the supplies as ``pg_pin`` groups, and
+                                 the LEF keeps to its layers
 ``make check-view-pins-bad``     the same check must reject a LEF copy with
-                                 one pin moved to another edge
+                                 one pin moved to another edge, a LEF copy
+                                 without the figures of ``clk``, and a model
+                                 copy with ``VDD`` as an input pin
 ================================ =============================================

@@ -8,6 +8,8 @@ SUPPLY_LAYER = 'TopMetal1'
 CHIP_LAYER = 'TopMetal2'
 STREAM_EDGE, STREAM_LAYER = 'west', 'Metal3'
 OTHER_EDGE, OTHER_LAYER = 'north', 'Metal4'
+ANTENNA_AREAS = {'input': 'ANTENNAGATEAREA', 'output': 'ANTENNADIFFAREA'}
+SUPPLY_TYPES = {'POWER': 'primary_power', 'GROUND': 'primary_ground'}
 TOLERANCE = 0.0005
 
 failures = []
@@ -74,7 +76,7 @@ def lef_macro(name):
             continue
         if words[0] == 'PIN':
             section = words[1]
-            pins[section] = {'direction': None, 'use': None, 'shapes': []}
+            pins[section] = {'direction': None, 'use': None, 'shapes': [], 'antenna': {}}
         elif words[0] == 'OBS':
             section = 'OBS'
         elif words[0] == 'END' and len(words) > 1 and words[1] == section:
@@ -92,6 +94,10 @@ def lef_macro(name):
             pins[section]['use'] = words[1]
         elif words[0] == 'RECT' and section in pins:
             pins[section]['shapes'].append((layer, tuple(float(value) for value in words[1:5])))
+        elif words[0] in ANTENNA_AREAS.values() and section in pins:
+            if len(words) != 5 or words[2] != 'LAYER' or words[4] != ';':
+                sys.exit(f'FAIL {name}: unparsed line: {line}')
+            pins[section]['antenna'][words[0]] = (float(words[1]), words[3])
     if not pins:
         sys.exit(f'FAIL {name}: no pins')
     return float(size.group(1)), float(size.group(2)), pins, obstructions, layers
@@ -138,15 +144,103 @@ def stream_lists(name):
 
 
 # TIMING MODELS
-def liberty_pins(name):
-    text = read(name)
+def liberty_groups(name):
+    """The groups of a Liberty file as nested dicts of kind, name,
+    attributes, complex attributes and groups."""
+    text = re.sub(r'/\*.*?\*/', ' ', read(name), flags=re.S).replace('\\\n', ' ')
+    top = {'kind': None, 'name': None, 'attributes': {}, 'complex': [], 'groups': []}
+    stack = [top]
+    for statement, delimiter in re.findall(r'([^{};]*)([{};])', text):
+        statement = statement.strip()
+        if delimiter == '{':
+            group = re.fullmatch(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*\)', statement)
+            if not group:
+                sys.exit(f'FAIL {name}: unparsed group {statement}')
+            child = {'kind': group.group(1), 'name': group.group(2), 'attributes': {}, 'complex': [], 'groups': []}
+            stack[-1]['groups'].append(child)
+            stack.append(child)
+        elif delimiter == '}':
+            if statement or len(stack) == 1:
+                sys.exit(f'FAIL {name}: unbalanced braces near {statement or "}"}')
+            stack.pop()
+        elif ':' in statement:
+            if '\n' in statement:
+                sys.exit(f'FAIL {name}: statement without a semicolon: {statement}')
+            key, value = statement.split(':', 1)
+            stack[-1]['attributes'][key.strip()] = value.strip().strip('"')
+        elif statement:
+            complex_attribute = re.fullmatch(r'(\w+)\s*\((.*)\)', statement, re.S)
+            if not complex_attribute:
+                sys.exit(f'FAIL {name}: unparsed statement {statement}')
+            stack[-1]['complex'].append((complex_attribute.group(1), complex_attribute.group(2)))
+    if len(stack) != 1:
+        sys.exit(f'FAIL {name}: unbalanced braces')
+    libraries = [group for group in top['groups'] if group['kind'] == 'library']
+    if len(libraries) != 1:
+        sys.exit(f'FAIL {name}: {len(libraries)} library groups')
+    return libraries[0]
+
+
+def liberty_cell(name):
+    """The signal pins, pg_pins, voltage map and nominal voltage of the one
+    cell of a Liberty file."""
+    library = liberty_groups(name)
+    cells = [group for group in library['groups'] if group['kind'] == 'cell']
+    if len(cells) != 1:
+        sys.exit(f'FAIL {name}: {len(cells)} cells')
     pins = {}
-    for pin, body in re.findall(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{(.*?)\}', text, re.S):
-        direction = re.search(r'direction\s*:\s*(\w+)', body)
-        pins[pin] = direction.group(1) if direction else None
+    supplies = {}
+    for group in cells[0]['groups']:
+        if group['kind'] == 'pin':
+            pins[group['name']] = group['attributes']
+        elif group['kind'] == 'bus':
+            for member in group['groups']:
+                if member['kind'] == 'pin':
+                    pins[member['name']] = member['attributes']
+        elif group['kind'] == 'pg_pin':
+            supplies[group['name']] = group['attributes']
     if not pins:
         sys.exit(f'FAIL {name}: no pins')
-    return pins
+    voltages = {}
+    for key, arguments in library['complex']:
+        if key == 'voltage_map':
+            supply, value = (word.strip() for word in arguments.split(','))
+            voltages[supply] = float(value)
+    nominal = library['attributes'].get('nom_voltage')
+    return pins, supplies, voltages, float(nominal) if nominal else None
+
+
+def check_supplies(library, pins, pg_pins, voltages, nominal, supplies, lef_pins):
+    """Every supply a pg_pin of its type at the library's voltage, and every
+    signal pin related to the power and ground pins."""
+    problems = [] if supplies else ['the netlist has no supplies']
+    related = {}
+    for supply in sorted(supplies):
+        use = lef_pins.get(supply, {}).get('use')
+        if supply in pins:
+            problems.append(f'{supply} is a signal pin ({pins[supply].get("direction")}), not a pg_pin')
+            continue
+        if supply not in pg_pins:
+            problems.append(f'{supply} has no pg_pin')
+            continue
+        pg_type = pg_pins[supply].get('pg_type')
+        voltage = voltages.get(pg_pins[supply].get('voltage_name'))
+        expected = nominal if pg_type == 'primary_power' else 0.0
+        if use not in SUPPLY_TYPES or pg_type != SUPPLY_TYPES[use]:
+            problems.append(f'{supply} is {pg_type} in the model and {use} in the LEF')
+        elif voltage is None or expected is None or abs(voltage - expected) > 1e-6:
+            problems.append(f'{supply} is at {voltage} V in the voltage map, the nominal voltage is {expected} V')
+        related[pg_type] = supply
+    loose = sorted(pin for pin, attributes in pins.items() if pin not in supplies and (
+        attributes.get('related_power_pin') != related.get('primary_power')
+        or attributes.get('related_ground_pin') != related.get('primary_ground')))
+    if loose:
+        problems.append(f'{len(loose)} signal pins are not related to the pg_pins {sorted(related.values())}, first {loose[:3]}')
+    for problem in problems:
+        fail(f'{library}: {problem}')
+    if not problems:
+        check(True, f'{library} has {", ".join(sorted(supplies))} as pg_pins at {nominal} V and 0 V, '
+                    f'and every signal pin is related to them', '')
 
 
 def main():
@@ -232,18 +326,40 @@ def main():
           f'only on {sorted(obstructions)}')
     check(CHIP_LAYER not in layers, f'nothing is on {CHIP_LAYER} in the LEF', f'{CHIP_LAYER} is used')
 
+    # ANTENNA FIGURES
+    missing = []
+    figures = {'input': {}, 'output': {}}
+    for port in sorted(signals):
+        pin = pins.get(port)
+        if pin is None or signals[port] not in ANTENNA_AREAS:
+            continue
+        area = ANTENNA_AREAS[signals[port]]
+        layers = {layer for layer, _ in pin['shapes']}
+        if area not in pin['antenna']:
+            missing.append(f'{port} has no {area} in the LEF')
+        elif pin['antenna'][area][0] <= 0 or {pin['antenna'][area][1]} != layers:
+            missing.append(f'{port} has {area} {pin["antenna"][area][0]:g} on {pin["antenna"][area][1]}, '
+                           f'its pin is on {"/".join(sorted(layers))}')
+        else:
+            figures[signals[port]][port] = pin['antenna'][area][0]
+    for problem in missing:
+        fail(problem)
+    if not missing:
+        largest = max(figures['input'], key=figures['input'].get, default=None)
+        check(bool(figures['input']) and bool(figures['output']),
+              f'every input pin has {ANTENNA_AREAS["input"]} and every output pin {ANTENNA_AREAS["output"]} '
+              f'on its own layer ({len(figures["input"])} and {len(figures["output"])} pins, '
+              f'largest gate area {figures["input"].get(largest, 0):g} um2 on {largest})', 'no pins')
+
     # TIMING MODELS
     for library in arguments.libraries:
-        model = liberty_pins(library)
-        model_signals = {pin: direction for pin, direction in model.items() if pin not in supplies}
+        model, pg_pins, voltages, nominal = liberty_cell(library)
+        model_signals = {pin: attributes.get('direction') for pin, attributes in model.items() if pin not in supplies}
         differ = sorted(port for port in set(signals) | set(model_signals)
                         if model_signals.get(port) != signals.get(port))
         check(not differ, f'{library} has the signal pins of the netlist with their directions',
               f'{len(differ)} differ, first {differ[:3]}')
-        model_supplies = sorted(pin for pin in model if pin in supplies)
-        if model_supplies:
-            print(f'NOTE {library} lists the supplies {", ".join(model_supplies)} as '
-                  f'{", ".join(sorted({model[pin] for pin in model_supplies}))} pins, not as pg_pin groups')
+        check_supplies(library, model, pg_pins, voltages, nominal, supplies, pins)
 
     print(f'{"FAIL" if failures else "PASS"} check_view_pins: {len(passes)} passed, {len(failures)} failed')
     return 1 if failures else 0

@@ -40,7 +40,7 @@ if {$view eq "netlist"} {
     # MODEL
     # The timing model sits alone in a top module with the block's ports,
     # whose declarations are taken from the netlist.
-    set model $view_dir/mme_$corner.lib
+    set model [setting READ_LIB $view_dir/mme_$corner.lib]
     if {![file exists $model]} {
         error "$model is missing"
     }
@@ -73,13 +73,9 @@ if {$view eq "netlist"} {
     set source "model $model"
 }
 
+# The model's checks carry the block's derates, and the SDC's derates act
+# on its clock-to-output arcs as on any cell, so the model is read with the
+# SDC as it stands, as the netlist is.
 read_strict_sdc $sdc
 
-# write_timing_model leaves the derates out of every arc, so the model is
-# compared with the netlist on nominal delays, both without derates.
-set derates [setting READ_DERATES 1]
-if {!$derates} {
-    unset_timing_derate
-    append source " without derates"
-}
 write_slacks $result "view $view mode $mode corner $corner $source constraints $sdc" $groups

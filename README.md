@@ -76,9 +76,11 @@ Open and known weaknesses:
   minutes (`doc/verification.rst`);
 * the lane array is not placed in its own region: three region layouts
   lost timing and overflowed global routing (`runs/lane-region.rst`);
-* the timing models leave the derates out of their arcs, so they are
-  nominal, and they list the supplies as input pins
-  (`doc/integration.rst`); the LEF carries no antenna figures;
+* the timing models' clock-to-output arcs are nominal and must be derated
+  by the chip, and their `rst_n` arc counts the clock insertion that the
+  reset's max delay ignores, about 2 ns in the model's favour
+  (`doc/integration.rst`); the LEF's antenna figures leave out the block's
+  own wire from each pin;
 * the shift-mode scan port budgets are the project's choice, not the
   requirements'; sign-off's DRC did not check density;
 * three drivers without a larger size keep output slews of 2.03 to 2.14 ns,
