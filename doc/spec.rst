@@ -275,6 +275,10 @@ coefficients of ``T`` shifted left by 4 and narrows by 16, which gives the
 same result as ``rsat(sum, 12, 18)`` and lets one rounder serve the current
 and inverse stages. A pass broadcasts all n operands, and each lane
 accumulates one sum.
+Only the sum of a pass's last term is read, so the add and round stages
+of a lane are clocked only when the write flag reaches them (16% of the
+workload's cycles, against 95% for the other stages), and the two flags
+follow every valid cycle on the free clock (``runs/power-baseline.rst``).
 
 * Forward VSD: pass p gives lane L component k = L + NLANES p. The
   accumulator is preloaded with ``P[k] << 11``.

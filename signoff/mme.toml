@@ -62,3 +62,8 @@ output_ns = [0.0, 10.0]
 what = "constant_output"
 names = ["m_axis_tdata[61]", "m_axis_tdata[62]"]
 reason = "the egress sends only RESULT6 (8) and RESULT9 (9) in type bits 63:60, so bits 62 and 61 are always zero"
+
+# Release 1.1 goal: 10% below release 1.0's 47.99 mW on the workload.
+[[goal]]
+figure = "power_mw"
+max = 43.2
