@@ -21,9 +21,27 @@ set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
+# A few GCells over capacity are left to the detailed router, and more
+# than 20 stop the run. The netlist of release 1.1 left 4, each one track
+# over on Metal1 or Metal3 at the mouth of the lower SRAM channel.
+proc congestion_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 set stage_start [clock seconds]
-global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
-puts "Global route: [expr {[clock seconds] - $stage_start}] s"
+file delete -force $report_dir/route_congestion.rpt
+global_route -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion -verbose
+set overflow [congestion_count $report_dir/route_congestion.rpt]
+puts "Global route: $overflow GCells over capacity, [expr {[clock seconds] - $stage_start}] s"
+if {$overflow > 20} {
+    error "global route left $overflow GCells over capacity"
+}
 
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/route_global_unrepaired_corners.txt $corners
@@ -51,8 +69,7 @@ foreach region [$block getRegions] {
 # fails, because the ECO repairs it to its margin on the extracted wires.
 # With the margin of 0.04 ns the hold buffers for 138 endpoints crowded
 # the SRAM channel mouths, and the incremental router was still removing
-# the overflow there after 25 minutes. A few GCells over capacity are left
-# to the detailed router, and more than 20 stop the run.
+# the overflow there after 25 minutes.
 set stage_start [clock seconds]
 global_route -start_incremental
 repair_design
@@ -61,12 +78,7 @@ global_connect
 detailed_placement
 file delete -force $report_dir/route_congestion_repaired.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
-set overflow 0
-if {[file exists $report_dir/route_congestion_repaired.rpt]} {
-    set file [open $report_dir/route_congestion_repaired.rpt]
-    set overflow [regexp -all -line {^violation type:} [read $file]]
-    close $file
-}
+set overflow [congestion_count $report_dir/route_congestion_repaired.rpt]
 puts "Global route after repair: $overflow GCells over capacity"
 if {$overflow > 20} {
     error "global route after repair left $overflow GCells over capacity"
