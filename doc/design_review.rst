@@ -6,8 +6,9 @@ it. Each row gives the failing case as found against the plan, its severity,
 the fix now in :doc:`spec` or :doc:`interface`, and the test or run that
 covers it. Bench runs are named by their ``+case`` plusarg (see
 :doc:`verification`). Rows 14 to 16 come from a second reading of the plan,
-and rows 17 to 21 from a reading of the layout signed off at commit
-1c57c5e.
+rows 17 to 21 from a reading of the layout signed off at commit
+1c57c5e, and rows 22 to 26 from a reading of release 1.0 (commit
+d4ca819).
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,56 @@ and rows 17 to 21 from a reading of the layout signed off at commit
        ``s_axis_tlast`` register tied low) and ``check-scan-toggle-bad``
        (the same enable following ``s_axis_tvalid``, which a flush with
        the inputs held low passes).
+   * - 22
+     - The hand-off Liberty lists VDD and VSS as input pins, and its arcs
+       are nominal, without the 5% derates that the block was signed off
+       with, so a chip's timing would treat the supplies as unconstrained
+       data inputs and read the block's paths 5% faster than sign-off.
+     - serious
+     - The supplies are ``pg_pin`` groups at the corner's voltage. The
+       setup and hold arcs carry the sign-off derates, timed again in the
+       model's session; the clock-to-output and clock arcs stay nominal,
+       and the model's header and :doc:`integration` give the derate that
+       the chip applies to them.
+     - ``make check-view-pins`` and ``check-view-pins-bad`` (VDD as an
+       input pin, rejected by name); ``make check-views`` (model against
+       the derated netlist) and ``check-views-bad`` (the nominal model
+       rejected at the worst input setup path).
+   * - 23
+     - The hand-off LEF carries no antenna figures, so the chip cannot
+       check the antenna rule on nets that cross the block's edge.
+     - serious
+     - Each input pin gets the gate area of every cell input on its net
+       and each output the diffusion area of its driver, summed from the
+       kit's cell LEF by query on the final database.
+     - ``make check-view-pins`` and ``check-view-pins-bad`` (one input
+       without its figures, rejected by name).
+   * - 24
+     - Routing moved the SRAM clock lead from the planned 0.48 ns to
+       0.559 ns, so the slow-corner skew was 0.564 of 0.6 ns.
+     - minor
+     - The tree aims the SRAM taps at 0.40 ns before the latest register,
+       the 0.48 ns less the 0.08 ns that routing added in release 1.0.
+     - ``make check-clock`` on the release 1.1 layout
+       (``runs/release-1.1.rst``).
+   * - 25
+     - The free clock branch's nets were named like their delay cells,
+       and the finish had to rename them, because the clash left three
+       nets without parasitics in SPEF.
+     - minor
+     - The tree names them ``free_clock_delay_N_net`` at the source. The
+       finish keeps its renaming as a guard, which now renames no net.
+     - ``build/mme/logs/6_finish.log`` ("Net names: 0 nets renamed") and
+       sign-off's parasitics check (``runs/release-1.1.rst``).
+   * - 26
+     - The last ECO round repaired setup to zero margin, so the kit's view
+       ended at +0.002 ns, and power could be bought with that margin.
+     - minor
+     - The ECO repairs setup to 5 ps of margin and hold to 30 ps at every
+       repair corner, the kit's included.
+     - ``make report-final`` (kit Liberty): setup at least +0.002 ns and
+       fast hold at least +0.030 ns at every corner in both modes
+       (``runs/release-1.1.rst``).
 
 Items the review did not reach
 ------------------------------

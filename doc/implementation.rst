@@ -50,7 +50,12 @@ gate and a branch for the three free-running registers (the ``tbase_hold``
 port register and both stages of the reset synchronizer). The tree is built
 below the root gate's output.
 
-* Buffers ``sg13g2_buf_4``, ``_8`` and ``_16``.
+* ``sg13g2_buf_16`` on the trunk and the branches, ``sg13g2_buf_8`` for
+  the leaf clusters. Left to itself the builder drove the leaves with
+  ``sg13g2_buf_16`` too, and they took 10.5 of the 18.8 mW of clock power
+  in release 1.0. ``sg13g2_buf_4`` leaves saved 0.3 mW more but brought the
+  latest register to 2.66 ns, too near the 2.7 ns insertion limit
+  (``runs/power-baseline.rst``).
 * Leaf clusters of at most eight sinks and 60 um in diameter, because the
   kit's fanout limit of 8 holds on clock nets too.
 * A repeater every 200 um on the branches. With 100 um the tree met the
@@ -98,12 +103,12 @@ their inputs bind, while their input setup has slack to spare:
   a lead of about 2 ns.
 * The skew limit of 0.6 ns holds over registers and SRAMs together, so an
   SRAM may arrive at most 0.6 ns before the latest register. We keep 0.12
-  ns of that for the routed wires, since the SRAM pins arrived up to 0.10
-  ns later after routing than the tree stage estimated in the signed-off
-  run.
+  ns of that as a guard. Routing widened the lead by another 0.08 ns in
+  release 1.0 (0.48 ns at the tree, 0.559 ns on the final layout), so the
+  tree aims 0.08 ns short of the guarded limit.
 
 The skew limit therefore binds, and each SRAM keeps the earliest tap whose
-estimated arrival is no more than 0.48 ns before the latest register,
+estimated arrival is no more than 0.40 ns before the latest register,
 trying up to eight nets from its nearest register leaf toward the root.
 The chosen taps are in ``build/mme/reports/cts_sram_leaves.txt``.
 
@@ -265,9 +270,11 @@ Finish
 (``sg13g2_fill_1`` to ``_8``), because the kit's decap cells break its
 Metal1 spacing rule, and writes the final database and DEF. Before that it
 renames every net that has the name of an instance, because a SPEF reader
-takes ``NAME:PIN`` of such an instance for a node of the net. The clock-tree
-stage names the nets of the free-running branch like their delay cells,
-and sign-off's parasitics check found three of them without parasitics. KLayout streams
+takes ``NAME:PIN`` of such an instance for a node of the net. In release
+1.0 the clock-tree stage named the nets of the free-running branch like
+their delay cells, and sign-off's parasitics check found three of them
+without parasitics. They are now named ``free_clock_delay_N_net``, and the
+renaming is kept as a guard. KLayout streams
 the GDS with the kit's technology file and layer map in place and the kit's
 cell and SRAM layouts. ``make check-gds`` fails on any shape on TopMetal2 or
 TopVia2, in any cell, and ``make check-gds-bad`` succeeds only if that check

@@ -12,8 +12,8 @@ check_supplies $report_dir/finish_supplies.txt
 
 # NET NAMES
 # A net named like an instance reads as that instance's pins in a SPEF
-# file, which left three nets of the free-running clock branch without
-# parasitics in sign-off's extraction. Each such net is renamed.
+# file, and sign-off's extraction then leaves it without parasitics. Any
+# such net is renamed.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
