@@ -22,8 +22,9 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 # A few GCells over capacity are left to the detailed router, and more
-# than 20 stop the run. The netlist of release 1.1 left 4, each one track
-# over on Metal1 or Metal3 at the mouth of the lower SRAM channel.
+# than 20 stop the run. The netlist of release 1.1 left 4 after the
+# default 50 rounds of overflow removal, each one track over on Metal1 or
+# Metal3 at a capture region, so the first pass gets 100.
 proc congestion_count {report} {
     if {![file exists $report]} {
         return 0
@@ -36,7 +37,7 @@ proc congestion_count {report} {
 
 set stage_start [clock seconds]
 file delete -force $report_dir/route_congestion.rpt
-global_route -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion -congestion_iterations 100 -verbose
 set overflow [congestion_count $report_dir/route_congestion.rpt]
 puts "Global route: $overflow GCells over capacity, [expr {[clock seconds] - $stage_start}] s"
 if {$overflow > 20} {
@@ -70,7 +71,12 @@ foreach region [$block getRegions] {
 # With the margin of 0.04 ns the hold buffers for 138 endpoints crowded
 # the SRAM channel mouths, and the incremental router was still removing
 # the overflow there after 25 minutes.
+# Every net that repair touches is routed again at once, and with
+# overflow left from the first pass each of those routes ran the full
+# overflow removal: repair_design had not finished after 25 minutes, in
+# FastRoute's maze routing. Two rounds are allowed here.
 set stage_start [clock seconds]
+grt::set_congestion_iterations 2
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.0 -verbose
