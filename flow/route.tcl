@@ -16,33 +16,19 @@ set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 # rest, since every net that leaves the stack crosses them on Metal3 or
 # Metal5. With 0.65 on Metal2 and 0.5 on Metal3 they overflowed 206 times,
 # and with the clock held to Metal4 and Metal5, 0.15 on Metal5 still left 8.
+# With 0.25 on Metal3, the netlist of release 1.1 left 4 GCells one track
+# over at the mouth of the top SRAM channel after 50 rounds (5 after 100),
+# and every route inside the repair below then ran the full overflow
+# removal, which had not ended after 25 minutes. With 0.20 the router
+# converges in 14 rounds.
 set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
-# A few GCells over capacity are left to the detailed router, and more
-# than 20 stop the run. The netlist of release 1.1 left 4 after the
-# default 50 rounds of overflow removal, each one track over on Metal1 or
-# Metal3 at a capture region, so the first pass gets 100.
-proc congestion_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    return $count
-}
-
 set stage_start [clock seconds]
-file delete -force $report_dir/route_congestion.rpt
-global_route -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion -congestion_iterations 100 -verbose
-set overflow [congestion_count $report_dir/route_congestion.rpt]
-puts "Global route: $overflow GCells over capacity, [expr {[clock seconds] - $stage_start}] s"
-if {$overflow > 20} {
-    error "global route left $overflow GCells over capacity"
-}
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+puts "Global route: [expr {[clock seconds] - $stage_start}] s"
 
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/route_global_unrepaired_corners.txt $corners
@@ -70,13 +56,9 @@ foreach region [$block getRegions] {
 # fails, because the ECO repairs it to its margin on the extracted wires.
 # With the margin of 0.04 ns the hold buffers for 138 endpoints crowded
 # the SRAM channel mouths, and the incremental router was still removing
-# the overflow there after 25 minutes.
-# Every net that repair touches is routed again at once, and with
-# overflow left from the first pass each of those routes ran the full
-# overflow removal: repair_design had not finished after 25 minutes, in
-# FastRoute's maze routing. Two rounds are allowed here.
+# the overflow there after 25 minutes. A few GCells over capacity are left
+# to the detailed router, and more than 20 stop the run.
 set stage_start [clock seconds]
-grt::set_congestion_iterations 2
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.0 -verbose
@@ -84,7 +66,12 @@ global_connect
 detailed_placement
 file delete -force $report_dir/route_congestion_repaired.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
-set overflow [congestion_count $report_dir/route_congestion_repaired.rpt]
+set overflow 0
+if {[file exists $report_dir/route_congestion_repaired.rpt]} {
+    set file [open $report_dir/route_congestion_repaired.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
 puts "Global route after repair: $overflow GCells over capacity"
 if {$overflow > 20} {
     error "global route after repair left $overflow GCells over capacity"
