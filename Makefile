@@ -113,9 +113,9 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 
 $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef: $(BUILD)/6_route.odb
 
-# Three rounds of timing repair, each on the parasitics of the one before's
+# Four rounds of timing repair, each on the parasitics of the one before's
 # routing, then a round of diodes at the gates that the antenna probe lists
-# on round 3's layout. A round that finds nothing to repair keeps the
+# on round 4's layout. A round that finds nothing to repair keeps the
 # routing.
 PROBE_THREADS ?= 8
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
@@ -123,8 +123,9 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	BUILD_DIR=$(BUILD) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco1.log
 	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco2.log
 	BUILD_DIR=$(BUILD) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco3.log
-	flow/probe_antenna.sh $(BUILD)/6_eco3.gds mme $(BUILD)/probe_eco3 $(PROBE_THREADS) 2>&1 | tee $(LOGS)/6_eco_probe.log
-	BUILD_DIR=$(BUILD) ECO_ROUND=4 ANTENNA_SUMMARY=$(BUILD)/probe_eco3/summary.txt $(OPENROAD) flow/eco.tcl 2>&1 \
+	BUILD_DIR=$(BUILD) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco4.log
+	flow/probe_antenna.sh $(BUILD)/6_eco4.gds mme $(BUILD)/probe_eco4 $(PROBE_THREADS) 2>&1 | tee $(LOGS)/6_eco_probe.log
+	BUILD_DIR=$(BUILD) ECO_ROUND=5 ANTENNA_SUMMARY=$(BUILD)/probe_eco4/summary.txt $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(LOGS)/6_eco.log
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha256

@@ -1,13 +1,13 @@
 source flow/lib.tcl
 file mkdir $report_dir
 set corners $repair_corners
-# The ECO runs twice: round 1 on the routing stage's database, round 2 on
-# round 1's, each reading the parasitics that were extracted from its input.
-# Round 2 sees the wires that round 1 routed again, where round 1 could only
-# estimate them.
+# The ECO runs in rounds: round 1 on the routing stage's database, each
+# later round on the one before's, each reading the parasitics that were
+# extracted from its input. A round sees the wires that the round before
+# routed again, where that round could only estimate them.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 6_route 2 6_eco1 3 6_eco2 4 6_eco3} $eco_round]
-set eco_out [dict get {1 6_eco1 2 6_eco2 3 6_eco3 4 6_eco} $eco_round]
+set eco_in [dict get {1 6_route 2 6_eco1 3 6_eco2 4 6_eco3 5 6_eco4} $eco_round]
+set eco_out [dict get {1 6_eco1 2 6_eco2 3 6_eco3 4 6_eco4 5 6_eco} $eco_round]
 puts "ECO round $eco_round: $eco_in -> $eco_out"
 load_corners $build_dir/$eco_in.odb $corners
 set ::clock_tree_built 1
@@ -73,8 +73,8 @@ proc larger_in_family {cell} {
     return $best
 }
 
-if {$eco_round < 4} {
-    # Rounds 2 and 3 start with two changes to the structure, chosen on the paths
+if {$eco_round < 5} {
+    # Rounds 2 to 4 start with two changes to the structure, chosen on the paths
     # that fail on the extracted wires; sizing follows. After sizing, the
     # resizer's estimate of the nets it touched is no longer the routed one
     # (round 1 ended at +0.001 ns in its own view, -0.21 ns once routed), so
@@ -169,7 +169,12 @@ if {$eco_round < 4} {
     # these, round 1 changed 337 cells and 816 nets and routed in 389 s. The
     # 5 ps of setup margin keeps the kit's view, the tighter one, above the
     # +0.002 ns that release 1.0 ended at with none.
-    repair_timing -setup -setup_margin 0.005 -sequence sizeup,swap -verbose
+    # Rounds 3 and 4 swap no pins. A swap moves two nets to other pins, and
+    # both are routed anew: in release 1.1's third round seven swaps gave
+    # +0.014 ns in the resizer's view and -0.239 ns once routed, with no
+    # round left to correct them.
+    set setup_moves [expr {$eco_round <= 2 ? "sizeup,swap" : "sizeup"}]
+    repair_timing -setup -setup_margin 0.005 -sequence $setup_moves -verbose
     repair_timing -hold -hold_margin 0.03 -verbose
 
     # Slew and load limits: the driver of each net that breaks one is sized up
@@ -226,13 +231,13 @@ if {$eco_round < 4} {
 }
 
 # ANTENNA ROUND
-# Round 4 only adds diodes. The kit's antenna deck without its diode credit
-# (flow/probe_antenna.sh, run on round 3's GDS) lists gates whose wires up to
+# Round 5 only adds diodes. The kit's antenna deck without its diode credit
+# (flow/probe_antenna.sh, run on round 4's GDS) lists gates whose wires up to
 # some layer reach no diffusion, which check_antennas passes because it
 # credits the driver. Each listed gate's cell gets a diode on every input
 # net beside it, which protects the wires from Metal1 up.
 set antenna_diodes 0
-if {$eco_round == 4} {
+if {$eco_round == 5} {
     set summary $::env(ANTENNA_SUMMARY)
     set file [open $summary]
     set lines [split [string trim [read $file]] \n]
@@ -360,8 +365,8 @@ check_placement -verbose -report_file_name $report_dir/${eco_out}_check.txt
 
 write_db $build_dir/$eco_out.odb
 
-# Round 3's layout is streamed for the antenna probe that round 4 reads.
-if {$eco_round == 3} {
+# Round 4's layout is streamed for the antenna probe that round 5 reads.
+if {$eco_round == 4} {
     write_def $build_dir/$eco_out.def
     stream_gds $build_dir/$eco_out.def $build_dir/$eco_out.gds $build_dir/${eco_out}_stream.py
 }
