@@ -196,11 +196,11 @@ looked at.
 ECO on the routed block
 -----------------------
 
-``flow/eco.tcl`` repairs what is left after detailed routing, in four
-rounds that ``make eco`` runs one after the other. Rounds 1 to 3 repair
+``flow/eco.tcl`` repairs what is left after detailed routing, in five
+rounds that ``make eco`` runs one after the other. Rounds 1 to 4 repair
 timing. Each reads the database and the extracted parasitics of the one
-before (``6_route``, ``6_eco1``, ``6_eco2``) and writes its own
-(``6_eco1`` to ``6_eco3``). The SPEF files carry the capacitance times
+before (``6_route``, ``6_eco1`` to ``6_eco3``) and writes its own
+(``6_eco1`` to ``6_eco4``). The SPEF files carry the capacitance times
 1.12 at the slow corner and 0.88 at the fast one, as sign-off takes them.
 A round only estimates the wires of the nets it changes: in the run of
 commit 1c57c5e round 1 ended at +0.001 ns of setup in its own estimate and
@@ -209,12 +209,16 @@ extracted wires. A round that finds nothing to repair keeps the routing.
 
 Each timing round, in this order:
 
-* in rounds 2 and 3, on the paths that still fail, the single buffers in
+* in rounds 2 to 4, on the paths that still fail, the single buffers in
   series behind a buffer of at least their size are taken out, and one
   ``sg13g2_buf_4`` is put after each driver that has no larger size and an
   output slew over 0.5 ns (an ``sg13g2_xor2_1`` driving 48 fF at 0.74 ns
   was the last 0.26 ns of a worst path);
-* setup without margin, by sizing and pin swaps only;
+* setup to a margin of 5 ps, by sizing and pin swaps in rounds 1 and 2 and
+  by sizing alone in rounds 3 and 4. A swap moves two nets to other pins
+  and both are routed anew; in the third round of the first release 1.1
+  run, seven swaps gave +0.014 ns in the resizer's view and -0.239 ns once
+  routed, and no round was left to correct them;
 * hold with a margin of 0.03 ns;
 * the driver of every net over its load limit, or over 2.0 ns of slew
   (80% of the kit's 2.507 ns), sized up within its family, for example
@@ -252,12 +256,12 @@ Every net whose pins changed, or whose cells moved or changed size, loses
 its wires, and the incremental global and detailed routes connect them
 again. Up to three rounds of antenna repair follow.
 
-Round 4 adds diodes only. ``check_antennas`` credits a gate's net with its
+Round 5 adds diodes only. ``check_antennas`` credits a gate's net with its
 driver's diffusion on every layer, while the kit's deck, run without its
 diode credit (``flow/probe_antenna.sh``), counts the metal up to the layer
 where the driver joins. On the layout of commit 1c57c5e that deck listed six
 gates on three nets at ratios of 200.2 to 200.7 against 200, which
-``check_antennas`` and sign-off passed. Round 3's layout is therefore
+``check_antennas`` and sign-off passed. Round 4's layout is therefore
 streamed and run through that deck, and each cell under a listed gate gets
 an ``sg13g2_antennanp`` on every input net, placed beside it. On the layout
 of commit 1c57c5e this added 9 diodes for the 3 listed cells, and the deck

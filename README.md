@@ -148,7 +148,7 @@ with ABC and Z3.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run, the reset bench (`make check-reset`), each with its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in three timing rounds and a diode round, `6_eco1` to `6_eco3` and `6_eco`) |
+| `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in four timing rounds and a diode round, `6_eco1` to `6_eco4` and `6_eco`) |
 | `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush with its two negative runs on the scan enable, clock insertion and skew, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, and the antenna probe |
 | `make probe-antenna` | the kit's antenna deck without its diode credit on the final GDS; it lists gates over the ratio of 200 in `build/mme/probe_antenna/summary.txt` and fails only if it cannot run |
 | `make report-final` | the final timing of each mode and corner in `build/mme/reports/final_timing.txt`: WNS, TNS and the worst input, output and internal paths |
@@ -156,6 +156,7 @@ with ABC and Z3.
 | `make check-views`, `make check-view-pins` | the views read back in OpenSTA against the final report, and the pins of netlist, LEF, pin order and Liberty against each other, each with its negative run (`-bad`) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make report-srams`, `make report-clock-cells` | the worst SRAM read path and SRAM input setup and hold at the four repair corners, and the cells that drive clock nets, on the final database |
+| `make report-power` | the final layout's power by kind, unit and clock gate on the activity and typical SPEF of the last sign-off run, in `build/mme/reports/power/table.txt` |
 | `make check-mutants` | the equivalence proofs of the surviving mutants and their negative run, about 30 minutes, not in `make test` |
 | `make report-lanes` | wire length of the broadcast, hold, lane result and other lane input nets and the box of every lane, on `LANES_DB` (the placed database unless given), in `build/mme/reports/lanes_*.txt`; `make report-lanes-bad` must see it refuse the unplaced floorplan |
 | `.ci/run` | what CI runs: `make test`, the flow through placement, `signoff run --early` on the placed database and the floorplan checks |
