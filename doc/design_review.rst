@@ -214,8 +214,9 @@ d4ca819).
        the chip applies to them.
      - ``make check-view-pins`` and ``check-view-pins-bad`` (VDD as an
        input pin, rejected by name); ``make check-views`` (model against
-       the derated netlist) and ``check-views-bad`` (the nominal model
-       rejected at the worst input setup path).
+       the derated netlist, which fails on the output hold of the slow and
+       typical models, ``runs/release-1.1.rst``) and ``check-views-bad``
+       (the nominal model rejected at the worst input setup path).
    * - 23
      - The hand-off LEF carries no antenna figures, so the chip cannot
        check the antenna rule on nets that cross the block's edge.

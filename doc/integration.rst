@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``mme`` beside the network
 solver and the simulation time base. The ports and their protocol are in
 :doc:`interface`, and the floorplan in :doc:`floorplan`. The figures below
-are those of the release 1.0 database (``runs/release-1.0.rst``). A rebuilt
+are those of the release 1.1 database (``runs/release-1.1.rst``). A rebuilt
 layout changes them, and
 the views of each build state their own.
 
@@ -26,8 +26,8 @@ is for the chip to keep, since the block has no shape on that layer.
 
 The static drop is limited to 3% per rail for block and chip together.
 Sign-off computes the block's part with the chip's TopMetal2 assumed to
-feed every strap at its crossings. The release 1.0 run measured 0.174% on
-VDD and 0.252% on VSS (3.02 mV). The block therefore takes 0.25%
+feed every strap at its crossings. The release 1.1 run measured 0.156% on
+VDD and 0.243% on VSS (2.92 mV). The block therefore takes 0.25%
 of the 3%, and the chip grid must stay within the rest. The share is to be
 taken again from the record of each later release run.
 
@@ -67,7 +67,7 @@ are written as in the kit's cell LEF, with the layer of the pin.
 ``flow/views.tcl`` finds the cells from the nets of the final database and
 takes each cell pin's area from the kit's cell and SRAM LEF. No port net
 reaches an antenna diode or an SRAM pin, so no input has a diffusion area.
-On the release 1.0 database the figures are:
+On the release 1.1 database the figures are:
 
 ================================================ ============================= ============
 pins                                             cells on the net              area (um2)
@@ -97,9 +97,9 @@ the sign-off derates of 5% early and late, is:
 ======= ================= ========================================== ===============================
 corner  mean arrival (ns) register nearest the mean, early and late   latest register, no derates
 ======= ================= ========================================== ===============================
-slow    2.072             1.929, 2.215                               2.463
-typical 1.338             1.240, 1.436                               1.587
-fast    0.916             0.846, 0.987                               1.080
+slow    2.125             1.978, 2.272                               2.429
+typical 1.366             1.267, 1.465                               1.574
+fast    0.930             0.861, 1.000                               1.100
 ======= ================= ========================================== ===============================
 
 The last column is ``make check-clock`` (limit 2.7 ns, skew at most
@@ -202,9 +202,9 @@ Sign-off reads the copy of the flow scripts' platform instead, whose
 copy's SRAM files state the same revision 1.0.4 and differ from the kit's
 only in the output load limit, which they give as 6.4e-14 in picofarads.
 The flow repairs in both revisions (:doc:`implementation`). On the release
-1.0 database the flow's final report reads setup +0.002 ns at the slow
-corner and hold +0.030 ns at the fast corner, where sign-off reads +0.055
-and +0.061 ns. Both worst paths lie inside the block.
+1.1 database the flow's final report reads setup +0.007 ns at the slow
+corner and hold +0.031 ns at the fast corner, where sign-off reads +0.206
+and +0.064 ns. Both worst paths lie inside the block.
 
 A few things need the chip team's attention:
 
@@ -220,20 +220,26 @@ A few things need the chip team's attention:
   is the data delay less the clock insertion. ``flow/views.tcl`` therefore
   times each check again, once without the derates, which must give the
   written arc within 0.1 ps, and once with them, which replaces it. At the
-  slow corner this raises the setup arcs by 0.108 to 0.243 ns and the hold
-  arcs by 0.106 to 0.159 ns.
+  slow corner this raises the setup arcs by 0.110 to 0.254 ns and the hold
+  arcs by 0.122 to 0.158 ns.
 * The clock-to-output and clock tree arcs are nominal, because one arc
   serves both setup and hold at the chip. The chip must derate them as cell
   delays of the block's instance, 1.05 late and 0.95 early (a global
   ``set_timing_derate -cell_delay`` does so), and must set no
   ``-cell_check`` derate on the instance, which would count the block's
   derates twice. The header of each model says the same. Read in this way
-  with the hand-off SDC, the models give the netlist's worst slacks at the
-  ports within 43 ps.
+  with the hand-off SDC, the models give the netlist's worst setup slacks
+  at the ports within 31 ps and the input hold within 11 ps. Output hold is
+  optimistic, because the one clock-to-output arc is the latest path: at
+  the slow and typical corners the model reads the hold of ``scan_out[3]``
+  58.5 and 56.4 ps better than the netlist, over the 50 ps that ``make
+  check-views`` allows, so that check fails there. At the fast corner,
+  where the chip times hold, the difference is 49.8 ps. Output hold must be
+  taken from the fast model or from the netlist.
 * The ``rst_n`` arc counts the block's clock insertion, while the hand-off
   SDC times ``rst_n`` with a max delay that ignores clock latency. The
-  model therefore reads the reset release with 6.66 ns of slack at the
-  slow corner, where the netlist has 4.69 ns. That budget must be taken
+  model therefore read the reset release of the release 1.0 database with
+  6.66 ns of slack at the slow corner, where the netlist had 4.69 ns. That budget must be taken
   from the netlist.
 * The models' arcs have no slew index and are characterized at zero slew
   on every input.

@@ -45,6 +45,14 @@ release, kit view              aa94935 GRT       -0.437   -22.45   -0.004 0     
 release, kit view              aa94935 route     -0.294   -6.22    -0.047 0        0    -          ``closure-margin.rst``
 release, kit view, ECO 3       aa94935 ECO       +0.002   0.00     0.030  0        0    -          ``closure-margin.rst``
 release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0        0    840,760    ``release-1.0.rst``
+1.1 first run, kit view       adb54fb CTS       +0.271   0.00     0.016  -        -    -          ``release-1.1.rst``
+1.1 first run, kit view       95d0030 GRT       -0.374   -10.49   -0.193 0        -    -          ``release-1.1.rst``
+1.1 first run, kit view       95d0030 route     -0.306   -6.05    -0.007 0        0    -          ``release-1.1.rst``
+1.1 first run, ECO 3 swaps    95d0030 ECO       -0.239   -0.42    0.032  0        0    -          ``release-1.1.rst``
+1.1 release, kit view         95d0030 GRT       -0.377   -10.59   -0.099 0        -    -          ``release-1.1.rst``
+1.1 release, kit view         95d0030 route     -0.242   -4.33    -0.053 0        0    -          ``release-1.1.rst``
+1.1 release, kit view, ECO 4  cbd232a ECO       +0.007   0.00     0.031  0        0    -          ``release-1.1.rst``
+1.1 release, sign-off         cbd232a sign-off  +0.206   0.00     0.064  0        0    834,341    ``release-1.1.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
@@ -62,3 +70,6 @@ change to the rebuffer chains, in a scratch folder. The release rows name
 the commit whose inputs each stage ran on (``release-1.0.rst``); from the
 clock tree on they are timed at the kit's slow corner, and their hold is
 the kit's fast corner.
+
+The 1.1 rows are timed like the release rows. Their power on the workload
+is in ``power-baseline.rst`` (tree-stage trials) and ``release-1.1.rst``.

@@ -13,27 +13,30 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
 ![Routed block](runs/final.png)
 
-The picture (`make picture-final`) shows the release 1.0 layout, with the
+The picture (`make picture-final`) shows the release 1.1 layout, with the
 units in separate colours and the fill in grey: the SRAM stack in three
 facing pairs on the east side, the lanes, solver and mechanics west of it,
 and the stream pins on the west edge.
 
 ## Status
 
-Release 1.0 is commit d4ca819, whose flow built the layout. Later commits
-change only documents and run records. `make signoff SIGNOFF_ARGS=--record`
-in a clean clone with an empty build folder ended in `SIGNOFF PASS mme: 28
-passed`, with every project check passing, `signoff run --release` on the
-same database in `SIGNOFF PASS mme: 29 passed` (its record equal), and
-`make views` wrote every hand-off view (`runs/release-1.0.rst`). The clone
-was brought forward three times during that run, each time after a stop in
-routing or sign-off, and make reran only the stages whose inputs had
-changed, so every stage ran on the inputs of commit d4ca819. A second
-clean clone of d4ca819 repeated the whole `make signoff` at that one commit
-in 141 minutes, to the same verdict and figures, with every project check
-passing. `signoff run --only lock` passes against
-the locked limits. The RTL is frozen at commit
-f9e2d17. The figures below are from that run.
+Release 1.1 is commit cbd232a, whose flow built the layout; later commits
+change only documents and run records. It lowers the power on the
+workload from 47.99 mW (release 1.0) to 39.08 mW, against a goal of at
+most 43.2 mW, at the same clock, outline and function
+(`runs/power-baseline.rst`, `runs/release-1.1.rst`). `make signoff
+SIGNOFF_ARGS=--record` in a clean clone with an empty build folder ended
+in `SIGNOFF PASS mme: 28 passed`, with every project check passing but
+`make check-views` (a listed miss below),
+`signoff run --release` on the same database in `SIGNOFF PASS mme: 29 passed` (its record of 18 figures equal), and `make views`
+wrote every hand-off view. The clone started at commit 95d0030 and was
+brought forward to cbd232a after its ECO; make then reran the ECO and the
+stages after it, and the earlier stages' inputs are equal in both
+commits. `signoff run --only lock` passes against the locked limits and
+bench. The figures below are from that run.
+
+Release 1.0 (commit d4ca819, `runs/release-1.0.rst`) stays buildable:
+`git checkout d4ca819` and `make signoff` in an empty build folder.
 
 Closed:
 
@@ -42,35 +45,42 @@ Closed:
   of two-cycle resets from random start states, in mid-traffic and at every
   cycle of a step;
 * throughput and latency targets, measured by the bench;
+* power on the workload 39.08 mW (clock 14.17, sequential 13.20,
+  combinational 9.76, SRAMs 1.94), 18.6% below release 1.0;
 * coverage (100% of lines and branches) and mutants (28 of 30 and 19 of
   20); two of the three surviving mutants are proved equivalent at the
   ports (`make check-mutants`);
 * equivalence of the final netlist with the synthesized one and with the
   RTL, structure, crossings;
 * setup and hold at every corner in both modes, in sign-off's view (slow
-  setup +0.055 ns, fast hold +0.061 ns) and in the flow's own report with
-  the kit's installed Liberty (slow setup +0.002 ns, fast hold +0.030 ns);
-  slew, load and fanout;
+  setup +0.206 ns, fast hold +0.064 ns) and in the flow's own report with
+  the kit's installed Liberty (slow setup +0.007 ns, fast hold +0.031 ns); slew, load and fanout;
 * placement, macros, power grid, routing (no open, short or rule
-  violation), antennas, LVS and DRC with the kit's decks, power (48.0 mW)
-  and static IR drop (0.25%);
+  violation), antennas, LVS and DRC with the kit's decks, and static IR
+  drop (0.24%);
 * clocks, constraints and exceptions in both modes; clock insertion and
-  skew at every corner by `make check-clock`; the SRAM clocks lead the
-  registers by design and the free-running registers have a branch of
-  four delay cells, in place of 21 delay buffers in series;
+  skew at every corner by `make check-clock`;
 * the scan flush through all eight chains with every functional input
   toggling, the four-state reset run, nothing on TopMetal2, the hand-off
-  views read back against the final report, each with its check seen to
-  fail on a bad input; the kit's antenna deck without its diode credit
-  lists no gate.
+  netlist and SPEF read back against the final report within 1 ps, the
+  views' pins, supply pins and antenna figures, each with its check seen
+  to fail on a bad input; the
+  kit's antenna deck without its diode credit lists no gate.
 
 Open and known weaknesses:
 
-* the timing margin in the kit's view is +0.002 ns of setup, because the
-  routed ECO repairs to zero margin; sign-off's view, which reads the flow
-  scripts' platform Liberty (revision 0.1.3), has +0.055 ns;
-* the clock skew at the slow corner is 0.564 ns against 0.6 ns, since the
-  SRAM clocks lead the latest register by 0.559 ns (`runs/closure-margin.rst`);
+* `make check-views` fails: the timing models read the output hold of
+  `scan_out[3]` 58.5 ps (slow) and 56.4 ps (typical) better than the
+  netlist, against 50 ps allowed, because their one clock-to-output arc is
+  the latest path; at the fast corner, where hold is timed, the difference
+  is 49.8 ps (`doc/integration.rst`); on the release 1.0 database the
+  largest difference was 42.1 ps;
+* two runs of the same commit on a shared machine routed differently from
+  the repair at global route on (`runs/release-1.1.rst`); the first left
+  -0.239 ns after its ECO with the earlier ECO script, and only the clean
+  clone's run of the final flow was carried to sign-off;
+* the port registers arrive up to 0.263 ns from the mean, against sign-off's
+  0.3 ns (0.195 ns in release 1.0);
 * the third surviving mutant (`predictor_finish` machine bit) is
   equivalent only under a timing lemma that PDR left undecided after 90
   minutes (`doc/verification.rst`);
@@ -83,24 +93,27 @@ Open and known weaknesses:
   own wire from each pin;
 * the shift-mode scan port budgets are the project's choice, not the
   requirements'; sign-off's DRC did not check density;
-* three drivers without a larger size keep output slews of 2.03 to 2.14 ns,
-  under the kit's limit of 2.507 ns.
+* two nets keep slews over the ECO's own 2.0 ns bound, whose drivers have
+  no larger size (worst 2.144 ns at `place12516/A`, under the kit's limit of
+  2.507 ns), and `table_memory.memory_request_q[2]_reg/Q` drives 292 fF of
+  its 300 fF limit.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.055 ns (sign-off), +0.002 ns (kit's Liberty) | `runs/release-1.0.rst` |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.169 ns (sign-off) | `runs/release-1.0.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.206 ns (sign-off), +0.007 ns (kit's Liberty) | `runs/release-1.1.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.064 ns, slow +0.220 ns (sign-off); fast +0.031 ns, slow +0.174 ns (kit's Liberty) | `runs/release-1.1.rst` |
+| power on the workload, typical corner | <= 43.2 mW (release 1.1 goal) | 39.08 mW (release 1.0: 47.99) | `runs/release-1.1.rst` |
 | nine-phase step, both machines | <= 48 cycles | 45.0 | bench `workload` |
 | six-phase step, both machines | <= 24 cycles | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
 | both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,614 synthesized (34,168 logic), planned size now 38,000; 48,500 placed with scan, tree and repair | `doc/spec.rst`, Size |
-| utilization at the start | 53% | 53.0% at the floorplan, 58.9% routed | `doc/floorplan.rst` |
+| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), planned size now 38,000; 47,846 placed with scan, tree and repair | `doc/spec.rst`, Size |
+| utilization at the start | 53% | 53.0% at the floorplan, 58.7% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.463 ns, 0.564 ns; typical 1.587, 0.363; fast 1.080, 0.232 | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.25% | `runs/release-1.0.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 | `runs/release-1.0.rst` |
+| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.429 ns, 0.424 ns; typical 1.574, 0.285; fast 1.100, 0.223 | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.24% | `runs/release-1.1.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29, record 18 of 18 equal | `runs/release-1.1.rst` |
 
 ## Hand-off views
 
