@@ -160,16 +160,20 @@ $(REPORTS)/final_timing.txt: $(foreach run,$(FINAL_RUNS),$(REPORTS)/final_timing
 
 # VIEWS
 # The abstract, the netlists and the pin order come from one session, and
-# each corner's SPEF, hand-off SDC of each mode and timing model from
+# each corner's SPEF, hand-off SDC of each mode and timing models from
 # sessions of their own, because a session with several corners gives the
 # fast model the slow delays. The hand-off SDC holds the port budgets as
-# numbers, so the chip team needs no sign-off procedures to read it.
+# numbers, so the chip team needs no sign-off procedures to read it. Each
+# corner has a late model (mme_CORNER_max.lib, latest clock-to-output
+# paths) and an early one (mme_CORNER_min.lib, earliest), with the same
+# derated setup and hold arcs, every arc over the slew on clk and the
+# inputs up to the kit's max_transition.
 VIEWS := $(BUILD)/views
+MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner)_max.lib $(VIEWS)/mme_$(corner)_min.lib)
 
-views: $(REPORTS)/final_timing.txt $(VIEWS)/mme.gds $(VIEWS)/mme.lef $(VIEWS)/mme.v $(VIEWS)/mme.pg.v $(VIEWS)/mme_pins.txt \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib $(VIEWS)/mme_$(corner).spef \
-		$(foreach mode,$(VIEW_MODES),$(VIEWS)/mme_$(mode)_$(corner).sdc))
-	@rm -f $(VIEWS)/mme_func.sdc $(VIEWS)/mme_shift.sdc
+views: $(REPORTS)/final_timing.txt $(VIEWS)/mme.gds $(VIEWS)/mme.lef $(VIEWS)/mme.v $(VIEWS)/mme.pg.v $(VIEWS)/mme_pins.txt $(MODELS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/mme_$(mode)_$(corner).sdc))
+	@rm -f $(VIEWS)/mme_func.sdc $(VIEWS)/mme_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib)
 
 $(STAMPS)/views.sha256: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(views_inputs),openroad -version)
@@ -188,7 +192,7 @@ $(VIEWS)/mme_func_%.sdc: $(VIEWS)/mme_%.spef
 $(VIEWS)/mme_shift_%.sdc: $(VIEWS)/mme_%.spef
 	BUILD_DIR=$(BUILD) VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/views_shift_$*.log
 
-$(VIEWS)/mme_%.lib $(BUILD)/views_model_%.written.lib: $(VIEWS)/mme_%.spef $(VIEWS)/mme_func_%.sdc
+$(VIEWS)/mme_%_max.lib $(VIEWS)/mme_%_min.lib $(BUILD)/views_model_%.written.lib: $(VIEWS)/mme_%.spef $(VIEWS)/mme_func_%.sdc
 	BUILD_DIR=$(BUILD) VIEW_CORNER=$* VIEW_PART=model $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*_model.log
 
 $(VIEWS)/mme.gds: $(BUILD)/6_final.gds
@@ -198,14 +202,19 @@ $(VIEWS)/mme.gds: $(BUILD)/6_final.gds
 # READ-BACK
 # In plain OpenSTA, one session a mode and corner: the netlist with the
 # corner's SPEF and hand-off SDC must give the final report's slacks within
-# 1 ps (TNS within 5 ps, from budgets rounded to 0.1 ps). The timing model
-# is read with the same SDC, derates included, and held to the netlist
-# within 50 ps at the ports: its arcs are characterized at a clock and data
-# slew of zero and have no slew index.
+# 1 ps (TNS within 5 ps, from budgets rounded to 0.1 ps). The models are
+# read as a min and max pair with the same SDC, derates included, and held
+# to the netlist within 50 ps at the ports (worst input and output setup
+# and hold, and the reset release): once through the SDC's driving cells,
+# then with every input, clk included, at each of VIEW_SLEWS instead,
+# 2.5074 ns being the kit's max_transition. The reset release of each run
+# goes into a report of its own.
 STA := sta -no_init -no_splash -exit
 VIEW_CHECK := $(BUILD)/views_check
 VIEW_TOLERANCE := 0.001
 MODEL_TOLERANCE := 0.050
+VIEW_SLEWS := 0.3 2.5074
+MODEL_GROUPS := input output reset
 check-views: views
 	@mkdir -p $(VIEW_CHECK)
 	@status=0; for corner in $(VIEW_CORNERS); do \
@@ -216,18 +225,37 @@ check-views: views
 			python3 flow/timing_table.py compare $(REPORTS)/final_timing_$${mode}_$$corner.txt \
 				$(VIEW_CHECK)/netlist_$${mode}_$$corner.txt --tolerance $(VIEW_TOLERANCE) || status=1; \
 		done; \
-		echo "== model func $$corner"; \
-		BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=$$corner $(STA) flow/read_back.tcl \
-			> $(VIEW_CHECK)/model_func_$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/model_func_$$corner.log; status=1; continue; }; \
-		python3 flow/timing_table.py compare $(VIEW_CHECK)/netlist_func_$$corner.txt \
-			$(VIEW_CHECK)/model_func_$$corner.txt --tolerance $(MODEL_TOLERANCE) --groups input output || status=1; \
-	done; exit $$status
+		for slew in "" $(VIEW_SLEWS); do \
+			run=func_$$corner$${slew:+_slew_$$slew}; \
+			if [ -n "$$slew" ]; then \
+				echo "== netlist func $$corner, inputs at $$slew ns"; \
+				BUILD_DIR=$(BUILD) READ_VIEW=netlist READ_MODE=func READ_CORNER=$$corner READ_SLEW=$$slew \
+					READ_RESULT=$(VIEW_CHECK)/netlist_$$run.txt $(STA) flow/read_back.tcl \
+					> $(VIEW_CHECK)/netlist_$$run.log 2>&1 || { tail -3 $(VIEW_CHECK)/netlist_$$run.log; status=1; continue; }; \
+			fi; \
+			echo "== models func $$corner$${slew:+, inputs at $$slew ns}"; \
+			BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=$$corner READ_SLEW=$$slew \
+				READ_RESULT=$(VIEW_CHECK)/model_$$run.txt $(STA) flow/read_back.tcl \
+				> $(VIEW_CHECK)/model_$$run.log 2>&1 || { tail -3 $(VIEW_CHECK)/model_$$run.log; status=1; continue; }; \
+			python3 flow/timing_table.py compare $(VIEW_CHECK)/netlist_$$run.txt $(VIEW_CHECK)/model_$$run.txt \
+				--tolerance $(MODEL_TOLERANCE) --groups $(MODEL_GROUPS) || status=1; \
+		done; \
+	done; \
+	python3 flow/timing_table.py reset $(REPORTS)/reset_release.txt \
+		$(foreach corner,$(VIEW_CORNERS),$(foreach run,func_$(corner) $(foreach slew,$(VIEW_SLEWS),func_$(corner)_slew_$(slew)), \
+			$(VIEW_CHECK)/netlist_$(run).txt $(VIEW_CHECK)/model_$(run).txt)) || status=1; \
+	exit $$status
 
 # The read-back must reject a copy of the slow SPEF in which the net of the
 # worst output path carries ten times its capacitance, and name that path.
-# It must also reject the slow model as write_timing_model gives it, with
-# nominal arcs, at the worst input setup path.
+# It must also reject, each at the path named: the slow model as
+# write_timing_model gives it, with nominal arcs, read as both libraries
+# (worst input setup), the late model read in place of the early one
+# (worst output hold), and both models made flat at their zero-slew values
+# and read with every input at the kit's max_transition (worst output
+# setup).
 VIEW_BAD := $(VIEW_CHECK)/bad
+BAD_SLEW := $(lastword $(VIEW_SLEWS))
 check-views-bad: views $(BUILD)/views_model_slow.written.lib
 	@mkdir -p $(VIEW_BAD)
 	python3 tests/views_bad/scale_net.py $(VIEWS)/mme_slow.spef $(VIEW_BAD)/mme_slow.spef \
@@ -239,27 +267,48 @@ check-views-bad: views $(BUILD)/views_model_slow.written.lib
 		cat $(VIEW_BAD)/compare.log; echo "check-views-bad: the scaled net passed"; exit 1; fi
 	@grep "^FAIL setup output" $(VIEW_BAD)/compare.log
 	@echo "check-views-bad: the scaled net was rejected"
-	BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=slow READ_LIB=$(BUILD)/views_model_slow.written.lib \
-		READ_RESULT=$(VIEW_BAD)/nominal_model_func_slow.txt $(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back_nominal.log 2>&1
+	BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=slow READ_LIB_MAX=$(BUILD)/views_model_slow.written.lib \
+		READ_LIB_MIN=$(BUILD)/views_model_slow.written.lib READ_RESULT=$(VIEW_BAD)/nominal_model_func_slow.txt \
+		$(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back_nominal.log 2>&1
 	@if python3 flow/timing_table.py compare $(REPORTS)/final_timing_func_slow.txt $(VIEW_BAD)/nominal_model_func_slow.txt \
 		--tolerance $(MODEL_TOLERANCE) --groups input output > $(VIEW_BAD)/compare_nominal.log; then \
 		cat $(VIEW_BAD)/compare_nominal.log; echo "check-views-bad: the nominal model passed"; exit 1; fi
 	@grep "^FAIL setup input" $(VIEW_BAD)/compare_nominal.log
 	@echo "check-views-bad: the nominal model was rejected"
+	BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=slow READ_LIB_MIN=$(VIEWS)/mme_slow_max.lib \
+		READ_RESULT=$(VIEW_BAD)/late_model_func_slow.txt $(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back_late.log 2>&1
+	@if python3 flow/timing_table.py compare $(REPORTS)/final_timing_func_slow.txt $(VIEW_BAD)/late_model_func_slow.txt \
+		--tolerance $(MODEL_TOLERANCE) --groups $(MODEL_GROUPS) > $(VIEW_BAD)/compare_late.log; then \
+		cat $(VIEW_BAD)/compare_late.log; echo "check-views-bad: the late model as the early one passed"; exit 1; fi
+	@grep "^FAIL hold  output" $(VIEW_BAD)/compare_late.log
+	@echo "check-views-bad: the late model as the early one was rejected"
+	python3 tests/views_bad/zero_slew.py $(VIEWS)/mme_slow_max.lib $(VIEW_BAD)/mme_slow_max.lib > $(VIEW_BAD)/zero_slew.log
+	python3 tests/views_bad/zero_slew.py $(VIEWS)/mme_slow_min.lib $(VIEW_BAD)/mme_slow_min.lib >> $(VIEW_BAD)/zero_slew.log
+	BUILD_DIR=$(BUILD) READ_VIEW=netlist READ_MODE=func READ_CORNER=slow READ_SLEW=$(BAD_SLEW) \
+		READ_RESULT=$(VIEW_BAD)/netlist_func_slow_slew.txt $(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back_slew.log 2>&1
+	BUILD_DIR=$(BUILD) READ_VIEW=model READ_MODE=func READ_CORNER=slow READ_SLEW=$(BAD_SLEW) \
+		READ_LIB_MAX=$(VIEW_BAD)/mme_slow_max.lib READ_LIB_MIN=$(VIEW_BAD)/mme_slow_min.lib \
+		READ_RESULT=$(VIEW_BAD)/zero_slew_model_func_slow.txt $(STA) flow/read_back.tcl > $(VIEW_BAD)/read_back_zero_slew.log 2>&1
+	@if python3 flow/timing_table.py compare $(VIEW_BAD)/netlist_func_slow_slew.txt \
+		$(VIEW_BAD)/zero_slew_model_func_slow.txt --tolerance $(MODEL_TOLERANCE) --groups $(MODEL_GROUPS) \
+		> $(VIEW_BAD)/compare_zero_slew.log; then \
+		cat $(VIEW_BAD)/compare_zero_slew.log; echo "check-views-bad: the zero-slew model passed"; exit 1; fi
+	@grep "^FAIL setup output" $(VIEW_BAD)/compare_zero_slew.log
+	@echo "check-views-bad: the zero-slew model was rejected"
 
 # PINS
 # Every port of the netlist must be a pin of the abstract on its edge and
 # layer, with the antenna figures of its direction, and a line of the pin
-# order. Each timing model must have the same signal pins and directions
-# and the supplies as pg_pins, and the abstract must keep to its layers.
-MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mme_$(corner).lib)
+# order. Each timing model, early and late, must have the same signal pins
+# and directions and the supplies as pg_pins, and the abstract must keep to
+# its layers.
 check-view-pins: views
 	python3 flow/check_view_pins.py $(VIEWS) $(MODELS)
 
 # The check must reject, and name the pin in each case, a copy of the
 # abstract with the first pin of the west edge moved to the north edge, a
 # copy of the abstract without the antenna figures of one input, and a copy
-# of the slow model with VDD as an input pin.
+# of the slow early model with VDD as an input pin.
 PINS_BAD := $(VIEW_CHECK)/pins_bad
 check-view-pins-bad: views
 	@mkdir -p $(PINS_BAD)
@@ -273,11 +322,11 @@ check-view-pins-bad: views
 		cat $(PINS_BAD)/check_antenna.log; echo "check-view-pins-bad: the pin without antenna figures passed"; exit 1; fi
 	@grep -Fx "FAIL $$(cat $(PINS_BAD)/antenna.log) has no ANTENNAGATEAREA in the LEF" $(PINS_BAD)/check_antenna.log
 	@echo "check-view-pins-bad: the pin without antenna figures was rejected"
-	python3 tests/views_bad/supply_pin.py $(VIEWS)/mme_slow.lib $(PINS_BAD)/mme_slow.lib VDD > $(PINS_BAD)/supply.log
-	@if python3 flow/check_view_pins.py $(VIEWS) $(PINS_BAD)/mme_slow.lib $(filter-out %_slow.lib,$(MODELS)) \
+	python3 tests/views_bad/supply_pin.py $(VIEWS)/mme_slow_min.lib $(PINS_BAD)/mme_slow_min.lib VDD > $(PINS_BAD)/supply.log
+	@if python3 flow/check_view_pins.py $(VIEWS) $(PINS_BAD)/mme_slow_min.lib $(filter-out %_slow_min.lib,$(MODELS)) \
 		> $(PINS_BAD)/check_supply.log 2>&1; then \
 		cat $(PINS_BAD)/check_supply.log; echo "check-view-pins-bad: the supply as an input pin passed"; exit 1; fi
-	@grep -F "FAIL $(PINS_BAD)/mme_slow.lib: $$(cat $(PINS_BAD)/supply.log) is a signal pin (input), not a pg_pin" \
+	@grep -F "FAIL $(PINS_BAD)/mme_slow_min.lib: $$(cat $(PINS_BAD)/supply.log) is a signal pin (input), not a pg_pin" \
 		$(PINS_BAD)/check_supply.log
 	@echo "check-view-pins-bad: the supply as an input pin was rejected"
 

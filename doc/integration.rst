@@ -109,7 +109,7 @@ block's ``clk`` pin must lead those registers by the mean arrival of each
 corner. A chip tree that differs by some amount moves every port budget
 below by that amount. The timing models give the same insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
-(without derates).
+(without derates), as a table over the transition at ``clk``.
 
 Port budgets
 ------------
@@ -137,13 +137,32 @@ function, 40.0 ns in shift), with no hold relation to ``clk``, and it must
 be low for at least two cycles. In shift the stream and time-base ports
 have no budget and are bounded by the shift period alone.
 
+The reset release is timed with a max delay of one period that ignores
+clock latency, so its slack does not depend on the chip's clock tree. With
+the ``rst_n`` budget of 0.0 ns and the hand-off SDC's driving cells, the
+function mode leaves this slack at the block's ``rst_n`` pin:
+
+======= ============= ===========
+corner  netlist (ns)  model (ns)
+======= ============= ===========
+slow    4.665         4.664
+typical 5.615         5.615
+fast    6.156         6.155
+======= ============= ===========
+
+These figures come from ``make check-views`` on the release 1.1 database,
+which writes them to ``build/mme/reports/reset_release.txt``, together with
+the same read-back at 0.3 ns and 2.5074 ns on every input (4.089 ns in the
+netlist and the model at the slow corner with 2.5074 ns). A later run
+refreshes that report.
+
 The block's constraints get the mean arrival from the sign-off tool at run
 time, so the hand-off SDC files (``mme_MODE_CORNER.sdc``) carry it as
 numbers, one file for each mode and corner. Each input delay is its
 budget plus the arrival at the register nearest the mean (the late arrival
 for ``-max``, the early one for ``-min``), and each output delay its budget
 less that arrival. For example, the stream inputs at the slow corner have
-``-max`` 5.1152 ns (2.9 + 2.2152) and ``-min`` 1.9289 ns. The header of
+``-max`` 5.1718 ns (2.9 + 2.2718) and ``-min`` 1.9781 ns. The header of
 each file names its generator, the register and both arrivals. The files
 use only standard SDC commands on ports and clocks, so they also constrain
 an instance of the timing model.
@@ -191,7 +210,10 @@ file                        content
                             fast corners
 ``mme_MODE_CORNER.sdc``     standalone constraints of function and shift at
                             each corner
-``mme_CORNER.lib``          timing model of the function mode at each corner
+``mme_CORNER_max.lib``      late timing model of the function mode at each
+                            corner
+``mme_CORNER_min.lib``      early timing model of the function mode at each
+                            corner
 =========================== ==================================================
 
 The views and the flow's own reports read the kit's installed Liberty
@@ -206,47 +228,91 @@ The flow repairs in both revisions (:doc:`implementation`). On the release
 corner and hold +0.031 ns at the fast corner, where sign-off reads +0.206
 and +0.064 ns. Both worst paths lie inside the block.
 
-A few things need the chip team's attention:
+Timing models
+-------------
 
-* The timing models are written without any driving cell on their inputs,
+Each corner has a pair of models of the function mode, one cell ``mme`` in
+each. The late model (``mme_CORNER_max.lib``) has the latest path from
+``clk`` to each output, and the early model (``mme_CORNER_min.lib``) the
+earliest. The chip's STA reads them as the max and min library of the
+corner, so that setup is timed on the late model and hold on the early
+one. In OpenSTA this is::
+
+    read_liberty -corner slow -max mme_slow_max.lib
+    read_liberty -corner slow -min mme_slow_min.lib
+
+Tools that take a min and max library pair per corner or per analysis view
+read them in the same way. Read alone, the late model gives an output hold
+that is 0.10 ns optimistic at the slow corner.
+
+The arcs are made as follows:
+
+* ``write_timing_model`` gives the pins, their capacitance and the arcs at
+  zero slew. ``flow/views.tcl`` then times every arc again in the same
+  session, and each must match the written one at zero slew (checks and
+  clock tree within 0.1 ps, clock-to-output at the second load point within
+  0.1 ps) before it is replaced.
+* Every arc is characterized at seven transitions from 0 to 2.5074 ns, the
+  kit's ``max_transition`` at every corner. A setup or hold arc is a table
+  over the transition at ``clk`` and at the data input, a clock-to-output
+  arc over the transition at ``clk`` and the output load, and the clock
+  tree arcs over the transition at ``clk``. A chip must keep its slews
+  within that range, which the kit's own limit already requires.
+* The setup and hold arcs are the same in both models and carry the
+  block's sign-off derates (0.95 early and 1.05 late on cell and net
+  delays, ``constraints/func.sdc``). For setup the data path inside the
+  block is taken late and its clock insertion early, for hold the reverse.
+  No factor on a check arc can stand in for them, because the arc is the
+  data delay less the clock insertion, so the checks are timed with the
+  derates in place. At the slow corner and zero slew this raises the setup
+  arcs by 0.127 to 0.254 ns and the hold arcs by 0.122 to 0.158 ns.
+* The clock-to-output and clock tree arcs are nominal. The chip must
+  derate them as cell delays of the block's instance, 1.05 late and 0.95
+  early (a global ``set_timing_derate -cell_delay`` does so), and must set
+  no ``-cell_check`` derate on the instance, which would count the block's
+  derates twice. The header of each model says the same. In the
+  characterization session a port load smaller than the port's own wire
+  capacitance did not change the delay of its driver, so the load
+  dependence of each clock-to-output arc is taken from
+  ``write_timing_model`` and moved by the difference that the path (early
+  or late) and the ``clk`` transition make at the hand-off SDC's load of
+  0.01 pF. The early model therefore has the load dependence of the latest
+  path.
+* The ``rst_n`` arc is a setup arc, the reset's delay to the synchronizer
+  flops plus their recovery time (0.326 ns at the slow corner and zero
+  slew), without the block's clock insertion. The chip must time it, as the
+  hand-off SDC does, with a max delay that ignores clock latency. It has no
+  hold arc.
+* The models are written without any driving cell on their inputs,
   ``clk`` included, because ``write_timing_model`` counts an input's driver
   into every arc of that input. The chip's own drivers are then counted
   once.
-* The setup and hold arcs carry the block's sign-off derates (0.95 early
-  and 1.05 late on cell and net delays, ``constraints/func.sdc``). For setup
-  the data path inside the block is taken late and its clock insertion
-  early, for hold the reverse. ``write_timing_model`` leaves every derate
-  out, and no factor on a check arc can stand in for them, because the arc
-  is the data delay less the clock insertion. ``flow/views.tcl`` therefore
-  times each check again, once without the derates, which must give the
-  written arc within 0.1 ps, and once with them, which replaces it. At the
-  slow corner this raises the setup arcs by 0.110 to 0.254 ns and the hold
-  arcs by 0.122 to 0.158 ns.
-* The clock-to-output and clock tree arcs are nominal, because one arc
-  serves both setup and hold at the chip. The chip must derate them as cell
-  delays of the block's instance, 1.05 late and 0.95 early (a global
-  ``set_timing_derate -cell_delay`` does so), and must set no
-  ``-cell_check`` derate on the instance, which would count the block's
-  derates twice. The header of each model says the same. Read in this way
-  with the hand-off SDC, the models give the netlist's worst setup slacks
-  at the ports within 31 ps and the input hold within 11 ps. Output hold is
-  optimistic, because the one clock-to-output arc is the latest path: at
-  the slow and typical corners the model reads the hold of ``scan_out[3]``
-  58.5 and 56.4 ps better than the netlist, over the 50 ps that ``make
-  check-views`` allows, so that check fails there. At the fast corner,
-  where the chip times hold, the difference is 49.8 ps. Output hold must be
-  taken from the fast model or from the netlist.
-* The ``rst_n`` arc counts the block's clock insertion, while the hand-off
-  SDC times ``rst_n`` with a max delay that ignores clock latency. The
-  model therefore read the reset release of the release 1.0 database with
-  6.66 ns of slack at the slow corner, where the netlist had 4.69 ns. That budget must be taken
-  from the netlist.
-* The models' arcs have no slew index and are characterized at zero slew
-  on every input.
 * ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
   ``primary_ground``) with a ``voltage_map`` at the corner's voltage (1.08,
   1.20 and 1.32 V), and every signal pin names both as its related power
   and ground pin.
+
+``make check-views`` reads each pair with the hand-off SDC as it stands
+and holds it to the netlist, read with its SPEF and the same SDC, at the
+ports. The largest differences of the model from the netlist on the
+release 1.1 database are (worst input and output setup and hold, and the
+reset release, in ps):
+
+======= ================= ======================= =========================
+corner  hand-off SDC      every input at 0.3 ns   every input at 2.5074 ns
+======= ================= ======================= =========================
+slow    -17.1 to +16.1    -3.5 to +3.8            -0.5 to +0.4
+typical -14.1 to +13.6    -2.5 to +2.6            -0.5 to +0.4
+fast    -9.7 to +9.7      -1.8 to +2.2            -0.5 to +0.8
+======= ================= ======================= =========================
+
+The check allows 50 ps. With the hand-off SDC's driving cells the
+difference is larger than at a set transition. The arcs are characterized
+with an ideal ramp on ``clk``, while the driving cell sees the block's RC
+wire in the netlist and the model's lumped pin capacitance in the model.
+At the slow corner the model then reads the output ``scan_out[3]`` 16 ps
+later than the netlist, and setup and hold move by about as much in
+opposite directions.
 
 Rebuilding and checks
 ---------------------
@@ -258,16 +324,22 @@ target                           what it does
                                  mode and corner, with the worst input,
                                  output and internal path and their ends
 ``make views``                   every view above, each corner's SPEF, SDC
-                                 and model from sessions of their own
+                                 and models from sessions of their own
 ``make check-views``             reads the netlist, each corner's SPEF and
                                  SDC in plain OpenSTA and holds every slack
                                  to the final report within 1 ps, and each
-                                 model, read with the same SDC and derates,
-                                 to the netlist within 50 ps at the ports
+                                 corner's model pair, read as max and min
+                                 library with the same SDC and derates, to
+                                 the netlist within 50 ps at the ports, also
+                                 with every input at 0.3 and 2.5074 ns, and
+                                 writes the reset release report
 ``make check-views-bad``         the same read-back must reject a SPEF copy
-                                 with one net's capacitance scaled, and the
-                                 slow model with the nominal arcs of
-                                 ``write_timing_model``
+                                 with one net's capacitance scaled, the slow
+                                 model with the nominal arcs of
+                                 ``write_timing_model``, the late slow model
+                                 read as the early one, and the slow pair
+                                 made flat at its zero-slew values and read
+                                 with every input at 2.5074 ns
 ``make check-view-pins``         every netlist port is a LEF pin on its edge
                                  and layer with the antenna figure of its
                                  direction and in ``mme_pins.txt``, the
@@ -276,6 +348,6 @@ target                           what it does
                                  the LEF keeps to its layers
 ``make check-view-pins-bad``     the same check must reject a LEF copy with
                                  one pin moved to another edge, a LEF copy
-                                 without the figures of ``clk``, and a model
-                                 copy with ``VDD`` as an input pin
+                                 without the figures of ``clk``, and an early
+                                 model copy with ``VDD`` as an input pin
 ================================ =============================================

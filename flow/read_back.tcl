@@ -38,13 +38,17 @@ if {$view eq "netlist"} {
     set source "netlist $netlist parasitics $spef"
 } else {
     # MODEL
-    # The timing model sits alone in a top module with the block's ports,
-    # whose declarations are taken from the netlist.
-    set model [setting READ_LIB $view_dir/mme_$corner.lib]
-    if {![file exists $model]} {
-        error "$model is missing"
+    # The late library times setup and the early library hold, as a chip's
+    # STA reads a min and max pair. The model sits alone in a top module with
+    # the block's ports, whose declarations are taken from the netlist.
+    set late [setting READ_LIB_MAX $view_dir/mme_${corner}_max.lib]
+    set early [setting READ_LIB_MIN $view_dir/mme_${corner}_min.lib]
+    foreach {side model} [list max $late min $early] {
+        if {![file exists $model]} {
+            error "$model is missing"
+        }
+        read_liberty -corner $corner -$side $model
     }
-    read_liberty -corner $corner $model
     set file [open $netlist]
     set header ""
     while {[gets $file line] >= 0 && ![regexp {^\s*(wire|assign)\s} $line]} {
@@ -70,12 +74,46 @@ if {$view eq "netlist"} {
     read_verilog $wrapper
     link_design $top
     set groups {all input output}
-    set source "model $model"
+    set source "late $late early $early"
 }
 
 # The model's checks carry the block's derates, and the SDC's derates act
 # on its clock-to-output arcs as on any cell, so the model is read with the
 # SDC as it stands, as the netlist is.
-read_strict_sdc $sdc
+set slew [setting READ_SLEW ""]
+if {$slew eq ""} {
+    read_strict_sdc $sdc
+} else {
+    # SLEW
+    # Every input, clk included, is driven at READ_SLEW instead of through
+    # the hand-off SDC's driving cells.
+    set file [open $sdc]
+    set lines [split [read $file] \n]
+    close $file
+    set kept [lsearch -all -inline -not -glob $lines {set_driving_cell *}]
+    if {[llength $kept] == [llength $lines]} {
+        error "$sdc: no set_driving_cell line"
+    }
+    set sdc_at_slew [file rootname $result].sdc
+    set file [open $sdc_at_slew w]
+    puts $file [join $kept \n]
+    puts $file "set_input_transition $slew \[all_inputs\]"
+    close $file
+    read_strict_sdc $sdc_at_slew
+    set sdc "$sdc_at_slew slew $slew"
+}
 
 write_slacks $result "view $view mode $mode corner $corner $source constraints $sdc" $groups
+
+# RESET
+# The reset release has no group of its own in the table, so its worst
+# setup path is added as one.
+set found [worst_path setup [get_ports rst_n] {}]
+if {![llength $found]} {
+    error "no setup path from rst_n"
+}
+lassign $found slack start end
+set file [open $result a]
+puts $file [format "%-6s %-9s %10.4f %10s  %s %s" setup reset $slack - $start $end]
+close $file
+puts "reset release: slack [format %.4f $slack], $start -> $end"

@@ -87,6 +87,35 @@ def compare(reference_name, checked_name, tolerance, tns_tolerance, groups):
     return failures
 
 
+def reset(output, names):
+    lines = ['Reset release of mme in function mode, worst setup slack in ns from rst_n against its max delay of one',
+             'period without clock latency, written by flow/timing_table.py from the read-back of make check-views.',
+             '']
+    runs = {}
+    for name in names:
+        header, rows = read_slacks(name)
+        for key in ('view', 'mode', 'corner', 'constraints'):
+            if key not in header:
+                sys.exit(f'FAIL {name}: no {key} in the header')
+        if ('setup', 'reset') not in rows:
+            sys.exit(f'FAIL {name}: no reset release')
+        drive = f'{float(header["slew"]):g} ns' if 'slew' in header else 'hand-off SDC'
+        runs.setdefault((header['corner'], drive), {})[header['view']] = (name, rows['setup', 'reset'])
+    lines.append(f'{"corner":8} {"inputs":13} {"netlist":>8} {"model":>8} {"model-netlist":>14}  netlist path; model path')
+    for (corner, drive), views in runs.items():
+        if set(views) != {'netlist', 'model'}:
+            sys.exit(f'FAIL reset release at {corner} ({drive}): only the {" and ".join(views)} read back')
+        netlist, model = views['netlist'][1], views['model'][1]
+        lines.append(f'{corner:8} {drive:13} {netlist[0]:8.4f} {model[0]:8.4f} {model[0] - netlist[0]:+14.4f}  '
+                     f'{netlist[2]} -> {netlist[3]}; {model[2]} -> {model[3]}')
+    lines.append('')
+    for (corner, drive), views in runs.items():
+        lines.append(f'{corner:8} {drive:13} {views["netlist"][0]} {views["model"][0]}')
+    with open(output, 'w') as file:
+        file.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -99,9 +128,15 @@ def main():
     make_compare.add_argument('--tolerance', type=float, required=True)
     make_compare.add_argument('--tns-tolerance', type=float, default=0.005)
     make_compare.add_argument('--groups', nargs='*', default=[])
+    make_reset = commands.add_parser('reset')
+    make_reset.add_argument('output')
+    make_reset.add_argument('slacks', nargs='+')
     arguments = parser.parse_args()
     if arguments.command == 'table':
         table(arguments.output, arguments.slacks)
+        return 0
+    if arguments.command == 'reset':
+        reset(arguments.output, arguments.slacks)
         return 0
     failures = compare(arguments.reference, arguments.checked, arguments.tolerance,
                        arguments.tns_tolerance, arguments.groups)

@@ -330,8 +330,9 @@ read_constraints $model_sdc
 
 # TIMING MODEL
 # The model as write_timing_model gives it stays in the build folder, for
-# the read-back to show that its nominal arcs are rejected.
-set lib $view_dir/mme_$corner.lib
+# the read-back to show that its nominal arcs are rejected. It gives the
+# structure and the pins of the two libraries below, and every arc of it is
+# timed again and must be matched at zero slew.
 set written $build_dir/views_model_$corner.written.lib
 write_timing_model -library_name mme_$corner -cell_name mme $written
 set text [read_text $written]
@@ -346,15 +347,7 @@ if {[llength $missing]} {
     error "$written has no pin for [llength $missing] ports, first [lindex $missing 0]"
 }
 
-# DERATED CHECKS
-# write_timing_model leaves the derates out of every arc. A setup or hold
-# arc is the block's data delay from the input less its clock insertion,
-# which the derates move in opposite directions, so no factor on the arc
-# can stand in for them. Each check is therefore timed again with every
-# input at 0 ns from clk and no uncertainty, first with the derates, then
-# without them, which must give the written arc. The path exceptions are
-# removed for this, because write_timing_model counts the clock insertion
-# into the rst_n arc although its max delay ignores clock latency.
+# DERATES
 set derates {}
 foreach line $kept {
     if {[regexp {^set_timing_derate -(early|late) (\S+) -(cell_delay|net_delay)$} $line -> side value type]} {
@@ -387,80 +380,391 @@ foreach port [all_inputs] {
         lappend inputs $port
     }
 }
+
+# EXCEPTIONS
+# The reset's max delay ignores clock latency, so its arc is the delay to
+# the synchronizer flops plus their recovery time, timed with the exception
+# in place as the hand-off SDC times it. write_timing_model counts the
+# clock insertion into that arc instead, so its written value is matched
+# with the exceptions removed.
+set max_delays {}
+set exceptions {}
 foreach line $kept {
     if {![regexp {^set_(false_path|max_delay|min_delay|multicycle_path) } $line]} continue
     set ends [regexp -all -inline -- {-(?:from|through|to) \[get_\w+ \{[^\}]*\}\]} $line]
     if {![llength $ends] || [regexp -- {-(rise|fall)_(from|through|to)} $line]} {
         error "$model_sdc: cannot remove the exception $line"
     }
-    eval "unset_path_exceptions [join $ends]"
+    lappend exceptions $ends
+    if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{([^\}]*)\}\] (\S+)$} $line -> ports value]} {
+        foreach port [get_ports $ports] {
+            dict set max_delays [get_full_name $port] $value
+        }
+    } elseif {![regexp {^set_false_path -hold -from \[get_ports \{[^\}]*\}\]$} $line]} {
+        error "$model_sdc: the model cannot time the exception $line"
+    }
 }
 unset_input_delay $inputs
 unset_output_delay [all_outputs]
 set_input_delay 0 -clock $clock $inputs
 set_clock_uncertainty 0 $clock
 
-set margins {}
-foreach pass {derated nominal} {
-    if {$pass eq "nominal"} {
-        unset_timing_derate
-    }
+# SLEWS
+# Every arc is timed at each of these transitions on clk and on the data
+# inputs, up to the kit's max_transition, the largest slew that a chip may
+# present at a pin.
+set kit_lib [lindex [corner_views $corner] 0]
+if {![regexp -line {^\s*default_max_transition\s*:\s*([0-9.]+)\s*;} [read_text $kit_lib] -> slew_limit]} {
+    error "$kit_lib: no default_max_transition"
+}
+set slews [list 0 0.05 0.15 0.35 0.7 1.3 $slew_limit]
+
+proc input_margins {inputs period max_delays} {
+    set margins {}
     foreach port $inputs {
+        set name [get_full_name $port]
         foreach rf {rise fall} {
             foreach {type property} {setup_rising slack_max hold_rising slack_min} {
                 set slack [get_property $port ${property}_$rf]
                 if {![string is double -strict $slack] || $slack in {INF -INF}} continue
-                set margin [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
-                dict set margins $pass [get_full_name $port] $type $rf $margin
+                if {$type eq "hold_rising"} {
+                    set margin [expr {-$slack}]
+                } elseif {[dict exists $max_delays $name]} {
+                    set margin [expr {[dict get $max_delays $name] - $slack}]
+                } else {
+                    set margin [expr {$period - $slack}]
+                }
+                dict set margins $name $type $rf $margin
             }
         }
     }
+    return $margins
 }
 
-# The checks are scalar tables, one value each for a rising and a falling input.
-set lines {}
-set pin ""
-set type ""
-set rf ""
+# DERATED CHECKS
+# A setup or hold arc is the block's data delay from the input less its
+# clock insertion, which the derates move in opposite directions, so the
+# checks are timed with the derates in place: late data and early clock for
+# setup, the reverse for hold. The same arcs go into both libraries.
+set checks {}
+foreach clock_slew $slews {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    foreach data_slew $slews {
+        set_input_transition $data_slew $inputs
+        dict set checks $clock_slew $data_slew [input_margins $inputs $period $max_delays]
+    }
+}
+
+# CLOCK TO OUTPUT
+# Nominal, because the chip derates them as cell delays of the block's
+# instance. The late library has the latest path to each output, the early
+# library the earliest. A port load below the port's wire capacitance
+# leaves its driver's delay unchanged in this session, so the load tables
+# are write_timing_model's, each moved by the difference between the path
+# in question at a clk transition and the latest path at zero transition,
+# both at the hand-off SDC's output load.
+unset_timing_derate
+set_input_transition 0 $inputs
+if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);\s*\}} \
+        $text -> load_index]} {
+    error "$written: no load template"
+}
+set loads [split [string map {" " ""} $load_index] ,]
+set outputs {}
+foreach port [all_outputs] {
+    lappend outputs [get_full_name $port]
+}
+
+proc output_timing {outputs} {
+    set timing {}
+    foreach name $outputs {
+        set pin [sta::find_pin $name]
+        foreach side {min max} {
+            foreach rf {rise fall} {
+                set arrival [get_property $pin arrival_${side}_$rf]
+                if {![string is double -strict $arrival] || $arrival in {INF -INF}} continue
+                dict set timing $name $side cell_$rf $arrival
+                dict set timing $name $side ${rf}_transition [get_property $pin slew_${side}_$rf]
+            }
+        }
+    }
+    return $timing
+}
+
+set delays {}
+set latencies {}
+foreach clock_slew $slews {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    dict set delays $clock_slew [output_timing $outputs]
+
+    # The clock tree arcs are the least and the largest insertion at the
+    # block's registers.
+    tee -variable report -quiet [list report_clock_latency -clocks $clock -digits 6]
+    set found [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $report]
+    if {[llength $found] != 6} {
+        error "report_clock_latency not parsed:\n$report"
+    }
+    foreach {- min max} $found rf {rise fall} {
+        dict set latencies $clock_slew min_clock_tree_path cell_$rf $min
+        dict set latencies $clock_slew max_clock_tree_path cell_$rf $max
+    }
+}
+
+# The second load point lies above the wire capacitance of every output,
+# so there the latest path timed again must give write_timing_model's arc.
+set_input_transition 0 [get_ports $clock_ports]
+set_load -pin_load [lindex $loads 1] [all_outputs]
+set loaded [output_timing $outputs]
+
+# WRITTEN ARCS
+# Without derates and exceptions and at zero slew the checks must give the
+# arcs of write_timing_model again.
+foreach ends $exceptions {
+    eval "unset_path_exceptions [join $ends]"
+}
+set nominal [input_margins $inputs $period {}]
+
+# LIBRARIES
+proc number_list {values} {
+    return "\"[join [lmap value $values {format %.5f $value}] {, }]\""
+}
+
+proc table {indent name template axes rows} {
+    set lines [list "$indent$name\($template\) \{"]
+    set number 0
+    foreach axis $axes {
+        lappend lines "$indent  index_[incr number]\([number_list $axis]\);"
+    }
+    set texts [lmap row $rows {number_list $row}]
+    if {[llength $texts] == 1} {
+        lappend lines "$indent  values\([lindex $texts 0]\);"
+    } else {
+        lappend lines "$indent  values\([lindex $texts 0], \\"
+        foreach row [lrange $texts 1 end-1] {
+            lappend lines "$indent         $row, \\"
+        }
+        lappend lines "$indent         [lindex $texts end]\);"
+    }
+    lappend lines "$indent\}"
+    return $lines
+}
+
+proc close_to {value written tolerance} {
+    return [expr {abs($value - $written) <= $tolerance}]
+}
+
+# A timing group of the written model, as pin, related pin, type and its
+# tables as name, index and values.
+proc timing_group {lines} {
+    set group [dict create related "" type "" tables {}]
+    set table ""
+    foreach line $lines {
+        if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+            dict set group related $related
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            dict set group type $type
+        } elseif {[regexp {^\s*timing_sense : (\w+);} $line -> sense]} {
+            dict set group sense $sense
+        } elseif {[regexp {^\s*(\w+)\((\w+)\) \{$} $line -> table template]} {
+            dict set group tables $table template $template
+        } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> values]} {
+            dict set group tables $table index [split [string map {" " ""} $values] ,]
+        } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
+            dict set group tables $table values [split [string map {" " ""} $values] ,]
+        } elseif {[regexp {^\s*\}$} $line]} {
+            set table ""
+        } elseif {[string trim $line] ne "timing() \{" && [string trim $line] ne ""} {
+            error "unparsed line of a timing group: $line"
+        }
+    }
+    return $group
+}
+
+set templates [list \
+    "  lu_table_template(check_template) \{" \
+    "    variable_1 : related_pin_transition;" \
+    "    variable_2 : constrained_pin_transition;" \
+    "    index_1([number_list $slews]);" \
+    "    index_2([number_list $slews]);" \
+    "  \}" \
+    "  lu_table_template(delay_template) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1([number_list $slews]);" \
+    "    index_2([number_list $loads]);" \
+    "  \}" \
+    "  lu_table_template(clock_template) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    index_1([number_list $slews]);" \
+    "  \}"]
+
+set libraries {min {} max {}}
 set problems {}
 set shifts {setup_rising {} hold_rising {}}
+set arcs {}
+set pin ""
+set captured {}
+set skip 0
 foreach line [split $text \n] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set type ""
-    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
-    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related] && $related ni $clock_ports} {
-        lappend problems "$pin has an arc from $related"
-    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> rf template]} {
-        if {$type ni {setup_rising hold_rising} || $template ne "scalar"} {
-            lappend problems "$pin has a $type check with a $template table"
-            set rf ""
+    if {$skip} {
+        if {[regexp {^\s*\}$} $line]} {
+            set skip 0
         }
-    } elseif {$rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> before value after]} {
-        if {![dict exists $margins nominal $pin $type $rf] || ![dict exists $margins derated $pin $type $rf]} {
-            lappend problems "$pin $type $rf was not timed again"
-        } elseif {abs([dict get $margins nominal $pin $type $rf] - $value) > 0.0001} {
-            lappend problems "$pin $type $rf is $value in the model, [dict get $margins nominal $pin $type $rf] timed again"
-        } else {
-            set derated [dict get $margins derated $pin $type $rf]
-            dict lappend shifts $type [expr {$derated - $value}]
-            set line [format {%s%.5f%s} $before $derated $after]
-        }
-        set rf ""
+        continue
     }
-    lappend lines $line
+    if {[regexp {^\s*lu_table_template\(template_1\) \{$} $line]} {
+        set skip 1
+        foreach side {min max} {
+            dict lappend libraries $side {*}$templates
+        }
+        continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+        set captured [list $line]
+        set depth 1
+        continue
+    }
+    if {[llength $captured]} {
+        lappend captured $line
+        incr depth [regexp -all {\{} $line]
+        incr depth -[regexp -all {\}} $line]
+        if {$depth > 0} continue
+        set group [timing_group $captured]
+        set captured {}
+        set type [dict get $group type]
+        set related [dict get $group related]
+        set tables [dict get $group tables]
+        set inner "$indent  "
+        set head [list "${indent}timing() \{"]
+        if {$related ne ""} {
+            if {$related ni $clock_ports} {
+                lappend problems "$pin has an arc from $related"
+                continue
+            }
+            lappend head "${inner}related_pin : \"$related\";"
+        }
+        if {[dict exists $group sense]} {
+            lappend head "${inner}timing_sense : [dict get $group sense];"
+        }
+        lappend head "${inner}timing_type : $type;"
+        set body {min {} max {}}
+        switch $type {
+            setup_rising - hold_rising {
+                dict for {name table} $tables {
+                    set rf [lindex [split $name _] 0]
+                    if {[dict get $table template] ne "scalar" || $rf ni {rise fall}} {
+                        lappend problems "$pin has a $type $name table on [dict get $table template]"
+                        continue
+                    }
+                    set value [lindex [dict get $table values] 0]
+                    if {![dict exists $nominal $pin $type $rf]} {
+                        lappend problems "$pin $type $rf was not timed again"
+                        continue
+                    }
+                    if {![close_to [dict get $nominal $pin $type $rf] $value 0.0001]} {
+                        lappend problems "$pin $type $rf is $value in the model, [dict get $nominal $pin $type $rf] timed again"
+                        continue
+                    }
+                    set rows {}
+                    foreach clock_slew $slews {
+                        set row {}
+                        foreach data_slew $slews {
+                            set margins [dict get $checks $clock_slew $data_slew]
+                            if {![dict exists $margins $pin $type $rf]} {
+                                lappend problems "$pin $type $rf has no check at slews $clock_slew and $data_slew"
+                                continue
+                            }
+                            lappend row [dict get $margins $pin $type $rf]
+                        }
+                        lappend rows $row
+                    }
+                    if {![dict exists $max_delays $pin]} {
+                        dict lappend shifts $type [expr {[lindex $rows 0 0] - $value}]
+                    }
+                    set lines [table $inner $name check_template [list $slews $slews] $rows]
+                    dict lappend body min {*}$lines
+                    dict lappend body max {*}$lines
+                    dict incr arcs $type
+                }
+            }
+            rising_edge {
+                dict for {name table} $tables {
+                    if {[dict get $table template] ne "template_1" || [dict get $table index] ne $loads} {
+                        lappend problems "$pin has a $type $name table on [dict get $table template]"
+                        continue
+                    }
+                    set values [dict get $table values]
+                    if {![dict exists $delays 0 $pin max $name] || ![dict exists $loaded $pin max $name]} {
+                        lappend problems "$pin $name was not timed again"
+                        continue
+                    }
+                    set timed [dict get $loaded $pin max $name]
+                    if {![close_to $timed [lindex $values 1] 0.0001]} {
+                        lappend problems "$pin $name at [lindex $loads 1] pF is [lindex $values 1] in the model, $timed timed again"
+                        continue
+                    }
+                    set reference [dict get $delays 0 $pin max $name]
+                    foreach side {min max} {
+                        set rows {}
+                        foreach clock_slew $slews {
+                            if {![dict exists $delays $clock_slew $pin $side $name]} {
+                                lappend problems "$pin $name $side was not timed at slew $clock_slew"
+                                continue
+                            }
+                            set shift [expr {[dict get $delays $clock_slew $pin $side $name] - $reference}]
+                            lappend rows [lmap value $values {expr {$value + $shift}}]
+                        }
+                        dict lappend body $side {*}[table $inner $name delay_template [list $slews $loads] $rows]
+                    }
+                    dict incr arcs $type
+                }
+            }
+            min_clock_tree_path - max_clock_tree_path {
+                dict for {name table} $tables {
+                    if {[dict get $table template] ne "scalar"} {
+                        lappend problems "$pin has a $type $name table on [dict get $table template]"
+                        continue
+                    }
+                    set row {}
+                    foreach clock_slew $slews {
+                        lappend row [dict get $latencies $clock_slew $type $name]
+                    }
+                    set value [lindex [dict get $table values] 0]
+                    if {![close_to [lindex $row 0] $value 0.0001]} {
+                        lappend problems "$pin $type $name is $value in the model, [lindex $row 0] timed again"
+                    }
+                    set lines [table $inner $name clock_template [list $slews] [list $row]]
+                    dict lappend body min {*}$lines
+                    dict lappend body max {*}$lines
+                    dict incr arcs $type
+                }
+            }
+            default {
+                lappend problems "$pin has a $type arc"
+            }
+        }
+        foreach side {min max} {
+            dict lappend libraries $side {*}$head {*}[dict get $body $side] "$indent\}"
+        }
+        continue
+    }
+    foreach side {min max} {
+        dict lappend libraries $side $line
+    }
 }
-set checks [expr {[llength [dict get $shifts setup_rising]] + [llength [dict get $shifts hold_rising]]}]
-if {!$checks} {
-    lappend problems "no setup or hold arc found"
+if {![dict exists $arcs setup_rising] || ![dict exists $arcs rising_edge]} {
+    lappend problems "no setup or clock-to-output arc found"
 }
 if {[llength $problems]} {
     error "$written:\n[join [lrange $problems 0 19] \n]"
 }
-set text [join $lines \n]
 foreach type {setup_rising hold_rising} {
     set values [lsort -real [dict get $shifts $type]]
-    puts [format "Derated %s: %d arcs, %+.4f to %+.4f ns" $type [llength $values] [lindex $values 0] [lindex $values end]]
+    puts [format "Derated %s: %d arcs besides the max delays, %+.4f to %+.4f ns at zero slew" \
+        $type [llength $values] [lindex $values 0] [lindex $values end]]
 }
+puts "Tables: [join [lmap {type count} $arcs {string cat "$count $type"}] {, }], at [llength $slews] slews up to $slew_limit ns"
 
 # SUPPLIES
 # write_timing_model gives the supply ports as input pins. They become
@@ -481,49 +785,61 @@ if {[llength $power] != 1 || [llength $ground] != 1} {
 if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+);$} $text nominal voltage]} {
     error "$written: no nom_voltage"
 }
-set maps [format "\n  voltage_map (%s, %s);\n  voltage_map (%s, 0.0);" $power $voltage $ground]
-set text [string map [list $nominal "$nominal$maps"] $text]
-dict for {name type} $supplies {
-    set pattern "\n(\\s*)pin\\(\"$name\"\\) \\{\n\\s*direction : input;\n\\s*capacitance : \[0-9.\]+;\n\\s*\\}"
-    if {![regsub $pattern $text "\n\\1pg_pin ($name) {\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1}" text]} {
-        error "$written: $name is not the input pin that write_timing_model writes for a supply"
+
+foreach {side role} {max late min early} {
+    set library [join [dict get $libraries $side] \n]
+    set title [format {^library \(mme_%s\) \{$} $corner]
+    if {![regsub -line $title $library "library (mme_${corner}_$side) \{" library]} {
+        error "$written: no library mme_$corner"
     }
-}
-set signals [regsub -all -line {^(\s*)pin\("[^"]+"\) \{$} $text \
-    "&\n\\1  related_power_pin : $power;\n\\1  related_ground_pin : $ground;" text]
-if {$signals != [llength [get_ports *]] - [dict size $supplies]} {
-    error "$written: $signals signal pins for [llength [get_ports *]] ports and [dict size $supplies] supplies"
-}
+    set maps [format "\n  voltage_map (%s, %s);\n  voltage_map (%s, 0.0);" $power $voltage $ground]
+    set library [string map [list $nominal "$nominal$maps"] $library]
+    dict for {name type} $supplies {
+        set pattern "\n(\\s*)pin\\(\"$name\"\\) \\{\n\\s*direction : input;\n\\s*capacitance : \[0-9.\]+;\n\\s*\\}"
+        if {![regsub $pattern $library "\n\\1pg_pin ($name) {\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1}" library]} {
+            error "$written: $name is not the input pin that write_timing_model writes for a supply"
+        }
+    }
+    set signals [regsub -all -line {^(\s*)pin\("[^"]+"\) \{$} $library \
+        "&\n\\1  related_power_pin : $power;\n\\1  related_ground_pin : $ground;" library]
+    if {$signals != [llength [get_ports *]] - [dict size $supplies]} {
+        error "$written: $signals signal pins for [llength [get_ports *]] ports and [dict size $supplies] supplies"
+    }
 
-# write_timing_model ends the cell's area without a semicolon.
-if {![regsub -line {^(\s*area : [0-9.]+) ?$} $text {\1;} text] && ![regexp -line {^\s*area : [0-9.]+;$} $text]} {
-    error "$written: no area of the cell"
-}
+    # write_timing_model ends the cell's area without a semicolon.
+    if {![regsub -line {^(\s*area : [0-9.]+) ?$} $library {\1;} library]
+        && ![regexp -line {^\s*area : [0-9.]+;$} $library]} {
+        error "$written: no area of the cell"
+    }
 
-# HEADER
-set header "/*
- * Timing model of mme in function mode at the $corner corner, written by
- * flow/views.tcl with write_timing_model from $database,
+    # HEADER
+    set lib $view_dir/mme_${corner}_$side.lib
+    set header "/*
+ * Timing model of mme in function mode at the $corner corner, $role paths,
+ * written by flow/views.tcl with write_timing_model from $database,
  * $spef and $model_sdc.
- * Regenerate it with make views.
+ * Regenerate it with make views. Read it with read_liberty -$side, and
+ * mme_${corner}_[dict get {max min min max} $side].lib with -[dict get {max min min max} $side].
  *
- * The setup and hold arcs carry the sign-off derates of the block's cells and
- * nets (set_timing_derate -cell_delay -early [dict get $derates cell_delay early] -late [dict get $derates cell_delay late],
- * -net_delay -early [dict get $derates net_delay early] -late [dict get $derates net_delay late]). For setup the data path inside the
- * block is taken late and its clock insertion early, for hold the reverse.
- * The clock-to-output and clock tree arcs are nominal, because each of them
- * serves both setup and hold at the chip. The chip must derate them as cell
- * delays of this instance, late [dict get $derates cell_delay late] and early [dict get $derates cell_delay early], and must set no
- * -cell_check derate on it, which would count the block's derates twice.
- * Every arc is characterized at zero slew on its inputs.
+ * The clock-to-output arcs are the [dict get {max latest min earliest} $side] path to each output, nominal.
+ * The chip must derate them as cell delays of this instance, late
+ * [dict get $derates cell_delay late] and early [dict get $derates cell_delay early], and must set no -cell_check derate on it.
+ * The setup and hold arcs are the same in both libraries and carry the
+ * sign-off derates of the block's cells and nets (set_timing_derate
+ * -cell_delay -early [dict get $derates cell_delay early] -late [dict get $derates cell_delay late], -net_delay -early [dict get $derates net_delay early] -late [dict get $derates net_delay late]): late
+ * data and early clock for setup, the reverse for hold. The rst_n arc is
+ * its delay to the synchronizer flops plus their recovery time, without
+ * the block's clock insertion, for a max delay that ignores clock latency.
+ * Every arc is characterized from 0 to $slew_limit ns on clk and on the
+ * data inputs, the kit's max_transition.
  *
  * $power is the primary power at $voltage V and $ground the primary ground.
  */
 "
-set file [open $lib w]
-puts -nonewline $file "$header$text"
-close $file
-puts "Model: [llength [get_ports *]] ports at the $corner corner, $checks checks derated,\
+    set file [open $lib w]
+    puts -nonewline $file "$header$library"
+    close $file
+    check_written [list $lib]
+}
+puts "Model: [llength [get_ports *]] ports at the $corner corner,\
     $signals signal pins on $power and $ground at $voltage V"
-
-check_written [list $lib]
