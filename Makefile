@@ -3,6 +3,14 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 export TMPDIR := /tmp
+
+# The layout repeats exactly at one thread count. Another count is another
+# layout: it is part of every stage's stamp, and a build at it cannot be
+# recorded or released.
+PINNED_THREADS := 8
+THREADS ?= $(PINNED_THREADS)
+export THREADS
+
 BUILD := build/mme
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -12,10 +20,10 @@ OPENROAD := openroad -no_init -no_splash -exit
 synth_inputs := $(RTL) flow/setup.tcl flow/synth.tcl
 floorplan_inputs := $(BUILD)/1_synth.v flow/setup.tcl flow/lib.tcl flow/floorplan.tcl \
 	flow/pdn.tcl flow/pin_order.tcl constraints/func.sdc
-place_inputs := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/lib.tcl flow/place.tcl \
+place_inputs := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/lib.tcl flow/place.tcl flow/mirror.tcl \
 	flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc
 scan_inputs := $(BUILD)/3_place.odb flow/setup.tcl flow/lib.tcl flow/scan.tcl constraints/func.sdc
-cts_inputs := $(BUILD)/4_scan.odb flow/setup.tcl flow/lib.tcl flow/cts.tcl constraints/func.sdc
+cts_inputs := $(BUILD)/4_scan.odb flow/setup.tcl flow/lib.tcl flow/cts.tcl flow/mirror.tcl constraints/func.sdc
 route_inputs := $(BUILD)/5_cts.odb flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/func.sdc
 eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/setup.tcl flow/lib.tcl flow/eco.tcl \
 	flow/probe_antenna.sh constraints/func.sdc
@@ -28,7 +36,7 @@ final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
 	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
 	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-srams report-clock-cells report-power picture-final signoff views report-final \
-	check-views check-views-bad check-view-pins check-view-pins-bad clean FORCE
+	check-views check-views-bad check-view-pins check-view-pins-bad compare-builds compare-builds-bad clean FORCE
 
 # TESTS
 # The model's checks, the generated cases against their generator, and the
@@ -51,7 +59,7 @@ finish: $(BUILD)/6_final.gds
 # input and never on a touched one.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); $(2); } > $@.new
+@{ sha256sum $(1); $(2); echo "threads $(THREADS)"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -80,36 +88,65 @@ $(STAMPS)/eco.sha256: $(BUILD)/6_route.odb FORCE
 $(STAMPS)/finish.sha256: $(BUILD)/6_eco.odb FORCE
 	$(call stamp,$(finish_inputs),openroad -version; klayout -v)
 
+# FINGERPRINTS
+# Each stage's database is written out as DEF and reduced to sorted
+# statements and one hash a section (flow/fingerprint.py), so that two
+# builds can be compared stage by stage regardless of dates and paths.
+FINGERPRINTS := $(BUILD)/fingerprints
+define fingerprint
+@mkdir -p $(FINGERPRINTS)
+FINGERPRINT_DB=$(2) FINGERPRINT_DEF=$(FINGERPRINTS)/$(1).def $(OPENROAD) flow/fingerprint.tcl > $(LOGS)/fingerprint_$(1).log 2>&1
+python3 flow/fingerprint.py def $(1) $(FINGERPRINTS)/$(1).def $(FINGERPRINTS)/$(1).fingerprint > /dev/null
+@rm -f $(FINGERPRINTS)/$(1).def
+endef
+
+define fingerprint_text
+@mkdir -p $(FINGERPRINTS)
+python3 flow/fingerprint.py text $(1) $(2) $(FINGERPRINTS)/$(1).fingerprint > /dev/null
+endef
+
 # STAGES
+# Every stage reads and writes $(BUILD) through BUILD_DIR, so that a
+# scratch build (make BUILD=build/NAME) keeps to its own folder.
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(LOGS)
-	RTL_FILES="$(RTL)" yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	BUILD_DIR=$(BUILD) RTL_FILES="$(RTL)" yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 	@cat $(BUILD)/reports/synth_cells.txt
+	$(call fingerprint_text,1_synth,$@)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	BUILD_DIR=$(BUILD) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(call fingerprint,2_floorplan,$@)
 
 # The placed netlist is also held to the shift constraints, which the
 # stages themselves never read.
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
-	SDC=constraints/shift.sdc $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(LOGS)/3_place_shift.log
+	BUILD_DIR=$(BUILD) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	$(call fingerprint,3_place_legal,$(BUILD)/3_place_legal.odb)
+	BUILD_DIR=$(BUILD) MIRROR_IN=3_place_legal MIRROR_OUT=3_place $(OPENROAD) flow/mirror.tcl 2>&1 | tee $(LOGS)/3_place_mirror.log
+	BUILD_DIR=$(BUILD) SDC=constraints/shift.sdc $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(LOGS)/3_place_shift.log
+	$(call fingerprint,3_place,$@)
 
-# The back-end stages read and write $(BUILD) through BUILD_DIR, so that
-# a scratch build (make BUILD=build/NAME) keeps to its own folder.
 $(BUILD)/4_scan.odb: $(STAMPS)/scan.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
+	$(call fingerprint,4_scan,$@)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	$(call fingerprint,5_cts_legal,$(BUILD)/5_cts_legal.odb)
+	BUILD_DIR=$(BUILD) MIRROR_IN=5_cts_legal MIRROR_OUT=5_cts $(OPENROAD) flow/mirror.tcl 2>&1 | tee $(LOGS)/5_cts_mirror.log
+	$(call fingerprint,5_cts,$@)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	$(call fingerprint,6_1_global_route,$(BUILD)/6_global_route.odb)
+	$(call fingerprint,6_2_route,$@)
+	$(call fingerprint_text,6_2_route_slow_spef,$(BUILD)/6_route_slow.spef)
 
 $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef: $(BUILD)/6_route.odb
 
@@ -121,17 +158,24 @@ PROBE_THREADS ?= 8
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco1.log
+	$(call fingerprint,6_3_eco1,$(BUILD)/6_eco1.odb)
 	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco2.log
+	$(call fingerprint,6_4_eco2,$(BUILD)/6_eco2.odb)
 	BUILD_DIR=$(BUILD) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco3.log
+	$(call fingerprint,6_5_eco3,$(BUILD)/6_eco3.odb)
 	BUILD_DIR=$(BUILD) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco4.log
+	$(call fingerprint,6_6_eco4,$(BUILD)/6_eco4.odb)
 	flow/probe_antenna.sh $(BUILD)/6_eco4.gds mme $(BUILD)/probe_eco4 $(PROBE_THREADS) 2>&1 | tee $(LOGS)/6_eco_probe.log
+	$(call fingerprint_text,6_6_eco4_probe,$(BUILD)/probe_eco4/summary.txt)
 	BUILD_DIR=$(BUILD) ECO_ROUND=5 ANTENNA_SUMMARY=$(BUILD)/probe_eco4/summary.txt $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(LOGS)/6_eco.log
+	$(call fingerprint,6_7_eco,$@)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	klayout -b -rd gds=$@ -r flow/check_topmetal2.py
+	$(call fingerprint,6_8_final,$(BUILD)/6_final.odb)
 
 $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef: $(BUILD)/6_eco.odb
 
@@ -516,19 +560,54 @@ picture-final: $(BUILD)/6_final.odb
 		$(OPENROAD) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	@test -s runs/final.png
 
+# BUILD COMPARISON
+# Two builds of one commit must give equal fingerprints at every stage and
+# equal sign-off figures. OTHER names the other build's folder (for example
+# /tmp/clone/build/mme), whose sign-off output lies beside it.
+OTHER ?=
+compare-builds:
+	$(if $(OTHER),,$(error OTHER must name the other build folder))
+	@status=0; \
+	python3 flow/fingerprint.py compare $(FINGERPRINTS) $(OTHER)/fingerprints || status=1; \
+	python3 flow/fingerprint.py figures $(SIGNOFF_OUT)/report.json $(OTHER)/../signoff/mme/report.json || status=1; \
+	exit $$status
+
+# The comparison must reject the tree stage with one cell moved by a site,
+# and name that cell.
+COMPARE_BAD := $(BUILD)/compare_bad
+compare-builds-bad: $(BUILD)/5_cts.odb
+	@mkdir -p $(COMPARE_BAD)/moved $(COMPARE_BAD)/same
+	SOURCE_DB=$(BUILD)/5_cts.odb MOVED_DB=$(COMPARE_BAD)/moved.odb $(OPENROAD) tests/fingerprint/move_cell.tcl \
+		> $(COMPARE_BAD)/move.log 2>&1
+	@grep "^Moved " $(COMPARE_BAD)/move.log
+	FINGERPRINT_DB=$(COMPARE_BAD)/moved.odb FINGERPRINT_DEF=$(COMPARE_BAD)/moved.def $(OPENROAD) flow/fingerprint.tcl \
+		> $(COMPARE_BAD)/fingerprint.log 2>&1
+	python3 flow/fingerprint.py def 5_cts $(COMPARE_BAD)/moved.def $(COMPARE_BAD)/moved/5_cts.fingerprint > /dev/null
+	@rm -f $(COMPARE_BAD)/moved.def
+	cp $(FINGERPRINTS)/5_cts.* $(COMPARE_BAD)/same/
+	@if python3 flow/fingerprint.py compare $(COMPARE_BAD)/same $(COMPARE_BAD)/moved > $(COMPARE_BAD)/compare.log; then \
+		cat $(COMPARE_BAD)/compare.log; echo "compare-builds-bad: the moved cell passed"; exit 1; fi
+	@grep "^DIFFER 5_cts COMPONENTS .*- $$(sed -n 's/^Moved \([^ ]*\) .*/\1/p' $(COMPARE_BAD)/move.log | sed 's/[][\\]/\\&/g') " \
+		$(COMPARE_BAD)/compare.log
+	@echo "compare-builds-bad: the moved cell was rejected"
+
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks.
 # Every step runs, and the target fails if any of them failed. SIGNOFF OPEN
-# (all misses listed in signoff/pending) counts as passed here.
+# (all misses listed in signoff/pending) counts as passed here. A build at
+# another thread count than the pinned one is never recorded or released.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/mme
 signoff: $(BUILD)/6_final.gds
+	$(if $(and $(filter-out $(PINNED_THREADS),$(THREADS)),$(filter --record --release,$(SIGNOFF_ARGS))),\
+		$(error THREADS=$(THREADS) is not the pinned $(PINNED_THREADS): such a build is not recorded or released))
+	@echo "Run: layout at threads $(THREADS), sign-off at -j $(SIGNOFF_CORES)" | tee $(LOGS)/signoff_run.txt
 	@status=0; \
 	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad \
 		check-reset-x check-reset-x-bad check-reset check-reset-bad check-views check-views-bad check-view-pins check-view-pins-bad \
-		probe-antenna; do \
+		compare-builds-bad probe-antenna; do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/6_final.odb > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS $$check" || { echo "FAIL $$check (log: $(LOGS)/$$check.log)"; status=1; }; \

@@ -284,6 +284,50 @@ cell and SRAM layouts. ``make check-gds`` fails on any shape on TopMetal2 or
 TopVia2, in any cell, and ``make check-gds-bad`` succeeds only if that check
 rejects a copy with one rectangle on TopMetal2.
 
+Repeatable builds
+-----------------
+
+A build repeats exactly only at one thread count, so every stage runs at
+the pinned 8 threads (``PINNED_THREADS`` in the Makefile, ``THREADS`` in
+``flow/setup.tcl``). ``THREADS`` can give another count for a trial. The
+count is part of every stage's stamp, so such a build reruns every stage,
+and its logs and reports say ``threads N (not the pinned 8: not a release
+run)``. ``make signoff`` refuses ``--record`` and ``--release`` for it.
+
+After every stage the database is written as DEF and reduced to a
+fingerprint (``flow/fingerprint.tcl`` and ``flow/fingerprint.py``): each
+section's statements sorted and hashed, so that components carry master,
+location and orientation, nets their routed shapes, and dates and paths
+drop out. The synthesized netlist, the routing stage's slow SPEF and the
+antenna probe's list are hashed as text without their header dates.
+``make compare-builds OTHER=DIR`` compares two builds stage by stage and
+names the first statement that differs, and ``make compare-builds-bad``
+must see it reject the tree stage with one cell moved by a site.
+
+Two builds of the release 1.1 flow, one in a working folder and one in a
+clean clone, routed differently. Their first difference was one cell's
+orientation after the tree stage, and the tree stage's logs were equal up
+to its last ``optimize_mirroring`` (18,756 cells mirrored in one, 18,755 in
+the other). Run again, the stage gave 18,756 when started from an
+interactive shell and 18,755 when started with a minimal environment
+(``env -i``), and the database that it passed to ``optimize_mirroring`` was
+the same to the byte in both. Read from disk in a fresh session, that
+database gave 18,756 and the same output database under five
+environments (minimal, interactive, with 1.2 kB and 20 kB of extra
+variables, and at 4 threads). The command therefore depends on what the
+session did before it, not only on its input. Placement and the tree stage
+now write their database before mirroring, and ``flow/mirror.tcl`` mirrors
+it in a session of its own. The tree stage's timing reports are taken
+before mirroring.
+
+Two smaller sources of order were removed with it. The antenna probe lists
+gates of equal ratio in the order of its threads, so its list is sorted by
+ratio and then by shape, and round 5 of the ECO numbers its diodes by cell
+name. Beyond these, the flow's scripts were read, not tested, for
+unordered iteration: the layout stages iterate over database collections
+and Tcl dictionaries, which keep their order, and Python sets appear only
+in checks and reports.
+
 Hand-off views
 --------------
 
@@ -304,7 +348,9 @@ file                               content
 ``mme_CORNER.spef``                extracted parasitics, slow, typical, fast
 ``mme_MODE_CORNER.sdc``            standalone constraints of each mode and
                                    corner, port budgets as numbers
-``mme_CORNER.lib``                 timing model of the function mode
+``mme_CORNER_max.lib``,            late and early timing models of the
+``mme_CORNER_min.lib``             function mode, read as the corner's max
+                                   and min library
 ================================== ==========================================
 
 Each corner's SPEF, hand-off SDC and timing model come from sessions with

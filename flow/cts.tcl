@@ -552,7 +552,6 @@ global_connect
 # DETAILED PLACEMENT
 settle_region_strays
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/cts_check.txt
 
 # TIMING
@@ -565,4 +564,6 @@ check_constraints $report_dir/cts_check_setup.txt
 check_supplies $report_dir/cts_supplies.txt
 report_utilization $report_dir/cts_utilization.txt
 
-write_db $build_dir/5_cts.odb
+# Mirroring follows in a session of its own (flow/mirror.tcl), so the
+# reports above are of the placement before it.
+write_db $build_dir/5_cts_legal.odb

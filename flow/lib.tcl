@@ -216,6 +216,7 @@ proc report_utilization {report} {
         }
     }
     set file [open $report w]
+    puts $file "# $::thread_label"
     puts $file [format "%-28s %12.1f" "core area (um2)" $core_area]
     puts $file [format "%-28s %12d" "standard cells" $cells]
     puts $file [format "%-28s %12.1f" "standard-cell area (um2)" $cell_area]
@@ -229,10 +230,16 @@ proc report_timing {prefix} {
     global report_dir
     report_worst_slack -max > $report_dir/${prefix}_wns.txt
     report_tns > $report_dir/${prefix}_tns.txt
+    set file [open $report_dir/${prefix}_paths.txt w]
+    puts $file "# $::thread_label"
+    close $file
     report_checks -path_delay max -group_path_count 10 -sort_by_slack \
-        -fields {slew capacitance fanout} -digits 3 > $report_dir/${prefix}_paths.txt
+        -fields {slew capacitance fanout} -digits 3 >> $report_dir/${prefix}_paths.txt
+    set file [open $report_dir/${prefix}_electrical.txt w]
+    puts $file "# $::thread_label"
+    close $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
-        > $report_dir/${prefix}_electrical.txt
+        >> $report_dir/${prefix}_electrical.txt
     report_path_summary $report_dir/${prefix}_worst.txt
     puts "[exec cat $report_dir/${prefix}_wns.txt] [exec cat $report_dir/${prefix}_tns.txt]"
 }
@@ -241,6 +248,7 @@ proc report_timing {prefix} {
 # all cells on the path, start and end.
 proc report_path_summary {report} {
     set file [open $report w]
+    puts $file "# $::thread_label"
     puts $file [format "%8s %6s %6s  %s" slack levels cells "startpoint -> endpoint"]
     foreach path [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9] {
         set levels 0
@@ -379,6 +387,7 @@ proc load_corners {database corners} {
 
 proc report_corner_timing {report corners} {
     set file [open $report w]
+    puts $file "# $::thread_label"
     puts $file [format "%-14s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
     foreach corner $corners {
         set scene [sta::find_scene $corner]

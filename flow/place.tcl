@@ -40,7 +40,6 @@ global_connect
 # DETAILED PLACEMENT
 settle_region_strays
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/place_check.txt
 
 # TIMING
@@ -52,4 +51,6 @@ check_constraints $report_dir/place_check_setup.txt
 check_supplies $report_dir/place_supplies.txt
 report_utilization $report_dir/place_utilization.txt
 
-write_db $build_dir/3_place.odb
+# Mirroring follows in a session of its own (flow/mirror.tcl), so the
+# reports above are of the placement before it.
+write_db $build_dir/3_place_legal.odb

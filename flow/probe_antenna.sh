@@ -44,7 +44,7 @@ for item in re.findall(r'<item>(.*?)</item>', text, re.S):
     if old is None or worst[1] > old[1]:
         gates[shape] = (worst[0], worst[1], category)
 lines = ['gates over the limit: %d' % len(gates)]
-for shape, (name, ratio, category) in sorted(gates.items(), key=lambda kv: -kv[1][1]):
+for shape, (name, ratio, category) in sorted(gates.items(), key=lambda kv: (-kv[1][1], kv[0])):
     lines.append('%8.1f  %-10s %-16s %s' % (ratio, name, category, shape))
 open(sys.argv[2], 'w').write('\n'.join(lines) + '\n')
 print('\n'.join(lines))

@@ -24,4 +24,4 @@ set ::clock_tree_built 1
 read_constraints $sdc
 
 write_slacks $report_dir/final_timing_${mode}_$corner.txt \
-    "mode $mode corner $corner design $database parasitics $spef constraints $sdc"
+    "mode $mode corner $corner design $database parasitics $spef constraints $sdc threads $thread_count"

@@ -20,8 +20,17 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # PLACE AND ROUTE
-# THREADS in the environment overrides the pinned count on a shared machine.
-set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+# The layout repeats exactly only at one thread count, so every release is
+# built at the pinned 8. THREADS in the environment gives another count for a
+# trial, whose logs and reports say that it is not a release run.
+set pinned_threads 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $pinned_threads}]
+if {$thread_count == $pinned_threads} {
+    set thread_label "threads $thread_count"
+} else {
+    set thread_label "threads $thread_count (not the pinned $pinned_threads: not a release run)"
+}
+puts "Run: $thread_label"
 set site CoreSite
 set signal_layers Metal1-Metal5
 set supply_pin_layer TopMetal1

@@ -57,6 +57,7 @@ set gates [count t:sg13g2_slgcp_1]
 set stat [tee -q -s result.string stat -liberty $cell_lib(slow)]
 regexp {Chip area for (?:top )?module '\\?mme':\s*([0-9.]+)} $stat -> area
 set summary [open $report_dir/synth_cells.txt w]
+puts $summary "# threads 1, Yosys and ABC at any thread count"
 puts $summary [format "%-28s %10d" "all cells" $all]
 puts $summary [format "%-28s %10d" "logic cells" [expr {$all - $buffers - $ties - $macros}]]
 puts $summary [format "%-28s %10d" "buffers" $buffers]
