@@ -199,6 +199,7 @@ if {$eco_round < 5} {
     }
 
     set electrical_resized 0
+    set electrical_buffered {}
     for {set round 0} {$round < 4} {incr round} {
         set drivers {}
         foreach pin [electrical_violators] {
@@ -215,8 +216,24 @@ if {$eco_round < 5} {
             set inst [get_cells $name]
             set cell [get_property $inst ref_name]
             set larger [larger_in_family $cell]
+            # A driver without a larger size gets a buffer beside it, which
+            # takes over the long wire (a nand3_1 with a 780 um net to its
+            # one load read 2.14 ns in release 1.1).
             if {$larger eq ""} {
-                puts "ECO electrical: $name ($cell) has no larger size"
+                set pin [get_pins -of_objects $inst -filter "direction==output"]
+                set net [get_full_name [get_nets -of_objects $pin]]
+                if {[dict exists $electrical_buffered $net]} {
+                    puts "ECO electrical: $name ($cell) has no larger size and its net is buffered already"
+                    continue
+                }
+                set db_inst [[ord::get_db_block] findInst $name]
+                lassign [$db_inst getLocation] x y
+                set buffer eco_electrical_[dict size $electrical_buffered]
+                puts "ECO electrical: $name ($cell) has no larger size, $buffer beside it on $net"
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
+                    -buffer_name $buffer -net_name ${buffer}_net
+                dict set electrical_buffered $net $buffer
+                incr sized
                 continue
             }
             puts "ECO electrical: $name $cell -> $larger"
@@ -226,7 +243,8 @@ if {$eco_round < 5} {
         incr electrical_resized $sized
         if {!$sized} break
     }
-    puts "ECO electrical: $electrical_resized drivers sized up, [llength [electrical_violators]] pins still over a limit or 2.0 ns"
+    puts "ECO electrical: $electrical_resized drivers sized up or buffered ([dict size $electrical_buffered] buffers),\
+        [llength [electrical_violators]] pins still over a limit or 2.0 ns"
     set_max_transition 10.0 [current_design]
 }
 
@@ -273,8 +291,11 @@ if {$eco_round == 5} {
         }
         dict set gates [$found getName] $found
     }
+    # By name, since the probe's report lists gates of equal ratio in the
+    # order of its threads, and the diodes are numbered in this order.
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-    dict for {name inst} $gates {
+    foreach name [lsort [dict keys $gates]] {
+        set inst [dict get $gates $name]
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]

@@ -58,9 +58,14 @@ foreach region [$block getRegions] {
 # the SRAM channel mouths, and the incremental router was still removing
 # the overflow there after 25 minutes. A few GCells over capacity are left
 # to the detailed router, and more than 20 stop the run.
+# Slews and loads are repaired to the ECO's own bounds, 80% of the kit's
+# slew limit and 90% of each load limit, because detailed routing adds
+# coupling to long nets. Release 1.1 left a 780 um nand3_1 net at 2.14 ns and
+# a flop 500 um from one of its loads at 292 of 300 fF after the ECO, both
+# under the limits here.
 set stage_start [clock seconds]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 0.0 -verbose
 global_connect
 detailed_placement
