@@ -35,7 +35,7 @@ final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
 	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
-	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-srams report-clock-cells report-power picture-final signoff views report-final \
+	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-spares report-spares-bad report-srams report-clock-cells report-power picture-final signoff views report-final \
 	check-views check-views-bad check-view-pins check-view-pins-bad compare-builds compare-builds-bad clean FORCE
 
 # TESTS
@@ -508,6 +508,26 @@ check-gds-bad: $(BUILD)/6_final.gds
 probe-antenna: $(BUILD)/6_final.gds
 	flow/probe_antenna.sh $(BUILD)/6_final.gds mme $(BUILD)/probe_antenna 4
 
+# SPARE CELLS
+# The spare groups by kind and place, and for each kind the largest
+# distance from a register to its nearest unused spare, which must stay
+# within SPARES_LIMIT. SPARES_DB may name an earlier database.
+SPARES_DB ?= $(BUILD)/6_final.odb
+SPARES_LIMIT ?= 250
+report-spares: $(SPARES_DB)
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) SPARES_DB=$(SPARES_DB) SPARES_LIMIT=$(SPARES_LIMIT) $(OPENROAD) flow/report_spares.tcl 2>&1 \
+		| tee $(LOGS)/report_spares.log
+
+# The report must fail on the placed database, which has no spares yet.
+report-spares-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(LOGS)
+	@if BUILD_DIR=$(BUILD) SPARES_DB=$(BUILD)/3_place.odb SPARES_REPORT=$(REPORTS)/spares_bad.txt \
+		$(OPENROAD) flow/report_spares.tcl > $(LOGS)/report_spares_bad.log 2>&1; then \
+		cat $(LOGS)/report_spares_bad.log; echo "report-spares-bad: the placed database passed"; exit 1; fi
+	@grep "has no spare cells" $(LOGS)/report_spares_bad.log
+	@echo "report-spares-bad: the database without spares was rejected"
+
 # LANE WIRES
 # Wire length of the broadcast, hold and lane result nets and the box of
 # every lane on LANES_DB, from the pins and, once routed globally, from the
@@ -607,7 +627,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad \
 		check-reset-x check-reset-x-bad check-reset check-reset-bad check-views check-views-bad check-view-pins check-view-pins-bad \
-		compare-builds-bad probe-antenna; do \
+		compare-builds-bad report-spares report-spares-bad probe-antenna; do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/6_final.odb > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS $$check" || { echo "FAIL $$check (log: $(LOGS)/$$check.log)"; status=1; }; \

@@ -173,6 +173,133 @@ Signals route on Metal1 to Metal5. The tracks on every routing layer are
 0.48 um apart in x and 0.42 um in y, the grid of the kit's cells, in place
 of the LEF pitches.
 
+Spare cells
+-----------
+
+The block carries spare cells in the base layers, so that a late fix can
+be made on the metal layers alone. ``flow/scan.tcl`` adds them after the
+chains are stitched, so that no spare flop joins a chain, and ahead of the
+legalization that ends the stage. Their inputs are tied and their outputs
+left open.
+
+Each group holds one cell of each kind below. The mix covers the fixes we
+expect in this block: an inversion, a buffer for a long wire, a gate in an
+enable or a condition, a select, and a register, which is the scan flop
+that every register of the design uses.
+
+======= ==================== ========= ==========================================
+kind    cell                 area, um2 inputs
+======= ==================== ========= ==========================================
+inv     ``sg13g2_inv_2``          7.26 A low
+buf     ``sg13g2_buf_2``          9.07 A low
+nand2   ``sg13g2_nand2_1``        7.26 A, B low
+nor2    ``sg13g2_nor2_1``         7.26 A, B low
+a21oi   ``sg13g2_a21oi_1``        9.07 A1, A2, B1 low
+o21ai   ``sg13g2_o21ai_1``        9.07 A1, A2, B1 low
+mux2    ``sg13g2_mux2_1``        18.14 A0, A1, S low
+flop    ``sg13g2_sdfrbpq_1``     63.50 D, SCD, SCE low, RESET_B high, CLK on
+                                       the clock tree
+tiehi   ``sg13g2_tiehi``          7.26 none, output open
+tielo   ``sg13g2_tielo``          7.26 none, output open
+======= ==================== ========= ==========================================
+
+The 19 tied inputs of a group hang on three ``sg13g2_tielo`` of at most six
+loads each and one ``sg13g2_tiehi``, which keeps every tie net within the
+kit's fanout limit of 8. A group takes 145.15 um2 of spare cells and
+29.04 um2 of ties.
+
+The groups sit on a grid of 9 columns and 7 rows over the core. The column
+pitch of 218.48 um divides the rows west of the SRAM stack (from the core
+edge to the SRAMs' west halo) into five columns, and the row pitch of
+179.82 um is the core height over seven. A group is laid out around each
+grid point in rows of at most 24 um and then legalized. The 20 points
+within 12 um of the stack are skipped, which leaves 43 groups: 35 west of
+the stack and four in each strip of rows above and below it.
+
+=================================== ===================
+item                                value
+=================================== ===================
+standard cells at scan, no spares   748,670 um2
+spare cells, 43 x 10                6,241.5 um2
+input ties, 43 x 4                  1,248.3 um2
+spares and ties                     7,489.8 um2, 1.00%
+leakage, typical corner             87 nW
+=================================== ===================
+
+The leakage is the Liberty figure of each cell at the typical corner,
+times the count. A cell is named ``spare_<kind>_<column>_<row>``, with
+column 0 in the west and row 0 in the south, and its group's ties are
+``spare_tie_<column>_<row>_<n>`` on nets ``spare_tie_net_<column>_<row>_<n>``.
+
+Protection
+~~~~~~~~~~
+
+Every spare except the flops, every tie cell of a group and every tie net
+is dont_touch in the database, so repair at every stage and the ECO's
+sizing and buffering leave them alone. The flops cannot be
+dont_touch, because the tree builder stops on such a flop (ODB-0370). With
+their data and scan inputs tied, they start no path and end no path that
+repair or the ECO would work on. The constraint check counts their tied
+inputs, which STA lists as unconstrained endpoints, instead of failing on
+them.
+
+Spare clock
+~~~~~~~~~~~
+
+The spare flops take their clock from the root clock gate's net
+(``broadcast.clock_regs``), so the tree builder gives them leaves like any
+register, and a fix that uses one needs no change to the tree. Tying the clock and
+joining a leaf during the ECO would not work here: the leaf clusters hold 8
+sinks, the kit's fanout limit, so a ninth load breaks the limit, and a new
+leaf buffer for it would be unbalanced against the tree.
+
+The cost is the clock power of 43 more sinks on a net that runs at the full
+clock rate. The spares lie far apart, so many of them need a leaf buffer
+of their own. In the trial the tree grew from 1,449 to 1,485 clock cells,
+and on the
+global-route databases, both read with the release 1.1 workload's activity,
+the total rose by 1.3 mW (48.8 to 50.1 mW): 0.98 mW in the tree and
+0.26 mW in the spare flops. That estimate reads high in absolute terms,
+since much of the activity does not map onto the global-route netlist, but
+the difference puts the block near 40.4 mW against the goal of 43.2 mW.
+
+Distance to a spare
+~~~~~~~~~~~~~~~~~~~
+
+A fix that puts a spare gate into a register path adds the gate and a
+detour to the spare and back. We measured that cost on a trial of the scan
+and clock-tree stages with the spares, run on the release 1.1 placement,
+at the slow corner on the fitted wire estimates: a register's Q was wired through a spare to its own D, for 28
+registers of each kind at 10 to 300 um from four groups spread over the
+block, and the delay beyond the register's own clock-to-Q was fitted to a
+line.
+
+============ ================ ==============
+spare        fixed part, ns   per um, ps
+============ ================ ==============
+inv_2        0.126            1.74
+nand2_1      0.169            2.73
+a21oi_1      0.232            2.71
+============ ================ ==============
+
+On the release 1.1 final layout, with the slow SPEF of its final timing
+report, the setup slack at the 5,412 register data pins has a lower quartile of 0.983 ns and a median
+of 2.625 ns. A patch through an ``a21oi_1`` then fits in a lower-quartile
+path up to (0.983 - 0.232) / 0.00271 = 277 um from the register, and we
+hold every register to 250 um from a spare of each kind, a tenth less for
+routing detours. At the median slack the same patch reaches 880 um. The
+grid gives a largest distance of 211.3 um (centre to centre, Manhattan)
+after the clock tree.
+
+``make report-spares`` reads ``6_final.odb`` or ``SPARES_DB`` and writes
+``reports/spares.txt``: each kind with its count and the largest distance
+from a register to its nearest unused spare, then every spare with its
+location. It fails if the database has no spares, a kind is missing or used
+up, an input floats, a spare flop's clock is not a clock net, a
+combinational spare has lost its dont_touch, or a distance is over
+``SPARES_LIMIT`` (250 um). ``make report-spares-bad`` runs it on
+``3_place.odb``, which has no spares, and succeeds only if it fails there.
+
 Floorplan check
 ---------------
 

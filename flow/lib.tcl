@@ -41,18 +41,22 @@ proc read_constraints {sdc} {
 }
 
 # Until the chains are stitched, the scan inputs of every scan flop float and
-# show up as unconstrained endpoints. Those are counted, every other line of
-# check_setup is fatal.
+# show up as unconstrained endpoints. So do the tied data and scan inputs of
+# the spare flops. Both are counted, every other line of check_setup is
+# fatal.
 proc check_constraints {report {checks {}}} {
     tee -file $report -variable log -quiet [list check_setup -verbose {*}$checks]
     set heading ""
     set problems {}
     set floating 0
+    set tied 0
     foreach line [split $log \n] {
         if {[regexp {^Warning: (.*)$} $line -> heading]} continue
         if {[regexp {^\s+(\S+)$} $line -> item]} {
             if {[string match "*unconstrained endpoints*" $heading] && [is_floating_scan_pin $item]} {
                 incr floating
+            } elseif {[string match "*unconstrained endpoints*" $heading] && [is_tied_spare_pin $item]} {
+                incr tied
             } else {
                 lappend problems "$heading $item"
             }
@@ -62,8 +66,9 @@ proc check_constraints {report {checks {}}} {
     }
     set file [open $report a]
     puts $file "floating scan inputs, not yet stitched: $floating"
+    puts $file "tied spare flop inputs: $tied"
     close $file
-    puts "check_setup: [llength $problems] problems, $floating floating scan inputs"
+    puts "check_setup: [llength $problems] problems, $floating floating scan inputs, $tied tied spare flop inputs"
     if {[llength $problems]} {
         puts [join [lrange $problems 0 19] \n]
         error "check_setup is not clean, see $report"
@@ -76,6 +81,34 @@ proc is_floating_scan_pin {name} {
     }
     set pin [sta::find_pin $name]
     return [expr {$pin ne "NULL" && [$pin net] eq "NULL"}]
+}
+
+# SPARE CELLS
+# The spare groups for metal-only ECOs, by kind and cell. Their cells are
+# named spare_<kind>_<column>_<row>.
+set spare_kinds {
+    inv sg13g2_inv_2
+    buf sg13g2_buf_2
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    a21oi sg13g2_a21oi_1
+    o21ai sg13g2_o21ai_1
+    mux2 sg13g2_mux2_1
+    flop sg13g2_sdfrbpq_1
+    tiehi sg13g2_tiehi
+    tielo sg13g2_tielo
+}
+
+proc is_tied_spare_pin {name} {
+    global tie_high tie_low
+    if {![regexp {^spare_flop_\d+_\d+/(D|SCD|SCE)$} $name]} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    return [expr {[get_property [get_cells -of_objects $drivers] ref_name] in [list [lindex $tie_high 0] [lindex $tie_low 0]]}]
 }
 
 # PARASITICS

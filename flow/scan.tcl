@@ -184,6 +184,168 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
+# SPARE CELLS
+# Spare groups for metal-only ECOs sit on a grid over the standard-cell
+# area. They are added after the chains are stitched, so no spare flop is
+# on a chain, and after repair, which would otherwise buffer their tie
+# nets. The column pitch divides the rows west of the SRAM stack into five
+# columns and continues east over the rows above and below the stack.
+# Points within 12 um of the stack are skipped. The cells are named
+# spare_<kind>_<column>_<row> (kinds and cells in flow/lib.tcl), and the
+# ties on their inputs spare_tie_<column>_<row>_<n>.
+set spare_ties_per_net 6 ;# under the kit's fanout limit of 8
+set spare_rows 7
+set spare_west_columns 5
+set spare_group_width [database_units 24.0]
+
+set core [$block getCoreArea]
+foreach sram [find_srams] {
+    set box [$sram getBBox]
+    lappend stack_x1 [$box xMin]
+    lappend stack_y1 [$box yMin]
+    lappend stack_y2 [$box yMax]
+}
+set stack_west [tcl::mathfunc::min {*}$stack_x1]
+set stack_margin [database_units 12.0]
+set stack_x1 [expr {$stack_west - $stack_margin}]
+set stack_y1 [expr {[tcl::mathfunc::min {*}$stack_y1] - $stack_margin}]
+set stack_y2 [expr {[tcl::mathfunc::max {*}$stack_y2] + $stack_margin}]
+set pitch_x [expr {($stack_west - [database_units 10.0] - [$core xMin]) / double($spare_west_columns)}]
+set pitch_y [expr {[$core dy] / double($spare_rows)}]
+set spare_columns [expr {int(floor(([$core dx] - $spare_group_width / 2) / $pitch_x - 0.5)) + 1}]
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set base_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set base_area [expr {$base_area + [cell_area $inst]}]
+    }
+}
+
+# Spare flops take the clock from the root gate's net, so that the tree
+# builder gives them leaves like any register.
+set root_gate NULL
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set root_gate [$iterm getInst]
+    }
+}
+if {$root_gate eq "NULL"} {
+    error "no clock gate on the clk net"
+}
+set spare_clock [[$root_gate findITerm GCLK] getNet]
+
+proc spare_row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+proc spare_tie {column row index cell} {
+    global block
+    lassign $cell master_name port
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "spare_tie_${column}_${row}_$index"]
+    set net [odb::dbNet_create $block "spare_tie_net_${column}_${row}_$index"]
+    [$tie findITerm $port] connect $net
+    return [list $tie $net]
+}
+
+set spare_groups 0
+set spare_cells 0
+set spare_area 0.0
+set tie_area 0.0
+for {set row 0} {$row < $spare_rows} {incr row} {
+    set centre_y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set centre_x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
+        if {$centre_x >= $stack_x1 && $centre_y >= $stack_y1 && $centre_y <= $stack_y2} continue
+
+        # Cells first, then their input ties, laid out in rows of at most
+        # 24 um around the grid point for the legalizer to settle.
+        set members {}
+        foreach {kind master_name} $spare_kinds {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "spare_${kind}_${column}_$row"]
+            lappend members $inst
+            set spare_area [expr {$spare_area + [cell_area $inst]}]
+            incr spare_cells
+        }
+        set low_pins {}
+        set high_pins {}
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} {
+                    $iterm connect $spare_clock
+                } elseif {$pin eq "RESET_B"} {
+                    lappend high_pins $iterm
+                } else {
+                    lappend low_pins $iterm
+                }
+            }
+        }
+        set ties {}
+        set index 0
+        for {set first 0} {$first < [llength $low_pins]} {incr first $spare_ties_per_net} {
+            lassign [spare_tie $column $row $index $tie_low] tie net
+            foreach iterm [lrange $low_pins $first [expr {$first + $spare_ties_per_net - 1}]] {
+                $iterm connect $net
+            }
+            $net setDoNotTouch 1
+            lappend ties $tie
+            incr index
+        }
+        lassign [spare_tie $column $row $index $tie_high] tie net
+        foreach iterm $high_pins {
+            $iterm connect $net
+        }
+        $net setDoNotTouch 1
+        lappend ties $tie
+        foreach tie $ties {
+            set tie_area [expr {$tie_area + [cell_area $tie]}]
+        }
+
+        set x [expr {$centre_x - $spare_group_width / 2}]
+        set y [expr {$centre_y - $row_height}]
+        foreach inst [concat $members $ties] {
+            set width [[$inst getMaster] getWidth]
+            if {$x + $width > $centre_x + $spare_group_width / 2} {
+                set x [expr {$centre_x - $spare_group_width / 2}]
+                set y [expr {$y + $row_height}]
+            }
+            set site_row [spare_row_at $y]
+            if {$site_row eq "NULL"} {
+                error "no row at spare group ${column}_$row"
+            }
+            $inst setOrient [$site_row getOrient]
+            $inst setLocation $x [[$site_row getBBox] yMin]
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + $width}]
+        }
+        incr spare_groups
+    }
+}
+
+# global_connect leaves dont_touch cells alone, so it runs first. A
+# dont_touch flop stops the tree builder (ODB-0370), so the flops stay free.
+global_connect
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match spare_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts [format "Spares: %d groups on a %d x %d grid of %.2f x %.2f um, %d cells of %.1f um2 and %.1f um2 of input ties,\
+ %.2f%% of %.1f um2 of standard cells" $spare_groups $spare_columns $spare_rows [microns $pitch_x] [microns $pitch_y] \
+    $spare_cells $spare_area $tie_area [expr {100.0 * ($spare_area + $tie_area) / $base_area}] $base_area]
+
 # DETAILED PLACEMENT
 settle_region_strays
 detailed_placement
