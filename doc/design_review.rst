@@ -7,8 +7,9 @@ the fix now in :doc:`spec` or :doc:`interface`, and the test or run that
 covers it. Bench runs are named by their ``+case`` plusarg (see
 :doc:`verification`). Rows 14 to 16 come from a second reading of the plan,
 rows 17 to 21 from a reading of the layout signed off at commit
-1c57c5e, and rows 22 to 26 from a reading of release 1.0 (commit
-d4ca819).
+1c57c5e, rows 22 to 26 from a reading of release 1.0 (commit
+d4ca819), and rows 27 to 31 from a reading of release 1.1 (commit
+cbd232a).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +253,63 @@ d4ca819).
      - ``make report-final`` (kit Liberty): setup at least +0.002 ns and
        fast hold at least +0.030 ns at every corner in both modes
        (``runs/release-1.1.rst``).
+   * - 27
+     - Two builds of one commit, in a working folder and in a clean clone,
+       routed differently, and the release 1.1 database came from a build
+       brought forward across commits and stopped once.
+     - serious
+     - The cause was the tree stage's ``optimize_mirroring``, which mirrored
+       18,756 or 18,755 cells of a byte-identical database depending on the
+       session's history and environment. It now runs in a session of its
+       own (``flow/mirror.tcl``) after placement and after the tree. Every
+       stage is fingerprinted, the thread count is in every stamp, log and
+       report, and a build at another count is never recorded or released.
+     - ``make compare-builds`` on two clean builds of the release commit,
+       and ``make compare-builds-bad`` (one cell moved by a site, rejected
+       by name) (``runs/release-1.2.rst``).
+   * - 28
+     - ``make check-views`` failed on the models' output hold of
+       ``scan_out[3]`` (58.5 ps slow, 56.4 ps typical against 50 ps),
+       because each output had one clock-to-output arc, the latest path, so
+       ``make signoff`` exited 1.
+     - serious
+     - Each corner has a late and an early model, read as the corner's max
+       and min library, with the latest and the earliest path to each
+       output.
+     - ``make check-views`` at every corner, and ``make check-views-bad``
+       with the late model read as the early one, rejected at the output
+       hold.
+   * - 29
+     - The models had no input-slew index, and the ``rst_n`` arc counted
+       the clock insertion that the reset's max delay ignores, about 2 ns
+       in the model's favour.
+     - minor
+     - Every arc is a table over the input and ``clk`` transition from 0 to
+       the kit's 2.5074 ns. The ``rst_n`` arc is timed as the hand-off SDC
+       times it, without clock latency, and its figures are written to a
+       report by ``make check-views``.
+     - ``make check-views`` with the SDC's driving cells and with every input
+       at 0.3 and 2.5074 ns, and ``make check-views-bad`` with flat
+       zero-slew models read at 2.5074 ns.
+   * - 30
+     - Two nets kept slews over the ECO's own 2.0 ns bound because their
+       drivers have no larger size (worst 2.144 ns, a ``nand3_1`` 780 um
+       from its one load), and a flop 500 um from one of its loads drove
+       292 of its 300 fF.
+     - minor
+     - Slew and load are repaired at global route to the ECO's bounds (20%
+       slew and 10% load margin), and the ECO puts a buffer beside a driver
+       that has no larger size.
+     - ECO logs (``ECO electrical``) and sign-off's electrical check
+       (``runs/release-1.2.rst``).
+   * - 31
+     - The block had no spare cells, so a fix after tape-out would need new
+       base layers.
+     - serious
+     - Spare groups on a grid over the logic, inputs tied and outputs open,
+       kept by every later stage (:doc:`floorplan`, Spare cells).
+     - ``make report-spares`` on the final database, and
+       ``make report-spares-bad`` on the placed one, which has none.
 
 Items the review did not reach
 ------------------------------

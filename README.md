@@ -127,7 +127,7 @@ Open and known weaknesses:
 | `mme_pins.txt` | every port with its edge, layer and centre |
 | `mme_CORNER.spef` | extracted parasitics, slow, typical and fast |
 | `mme_MODE_CORNER.sdc` | standalone constraints of function and shift mode at each corner, port budgets as numbers |
-| `mme_CORNER.lib` | timing model of the function mode |
+| `mme_CORNER_max.lib`, `mme_CORNER_min.lib` | late and early timing models of the function mode, read as the corner's max and min library |
 
 `doc/integration.rst` gives what the chip team needs to use them.
 
