@@ -20,6 +20,14 @@ and the stream pins on the west edge.
 
 ## Status
 
+Commit 48e7826 is the candidate for release 1.2: a layout that rebuilds
+exactly from its commit (the tree stage's mirroring now runs in a session
+of its own, and every stage is fingerprinted), a late and an early timing
+model per corner with slew tables, spare cells for metal-only ECOs, and
+slew and load repaired at global route to the ECO's bounds. Its two clean
+builds have not finished at this commit, so the figures below are still
+release 1.1's.
+
 Release 1.1 is commit cbd232a, whose flow built the layout; later commits
 change only documents and run records. It lowers the power on the
 workload from 47.99 mW (release 1.0) to 39.08 mW, against a goal of at
