@@ -105,8 +105,10 @@ proc write_slacks {file_name header {groups {all input output internal}}} {
             set total -
             if {$group eq "all"} {
                 set total [format %.4f [total_negative_slack -$min_max]]
+                # OpenSTA keeps slack in single precision, so a path's slack
+                # and the worst slack can differ by 2e-6 ns at 30 ns.
                 set worst [worst_slack -$min_max]
-                if {abs($worst - $slack) > 1e-6} {
+                if {abs($worst - $slack) > 1e-5} {
                     error "worst $check slack $worst differs from the worst path's $slack"
                 }
             }
