@@ -255,13 +255,13 @@ leaf buffer for it would be unbalanced against the tree.
 
 The cost is the clock power of 43 more sinks on a net that runs at the full
 clock rate. The spares lie far apart, so many of them need a leaf buffer
-of their own. In the trial the tree grew from 1,449 to 1,485 clock cells,
-and on the
-global-route databases, both read with the release 1.1 workload's activity,
-the total rose by 1.3 mW (48.8 to 50.1 mW): 0.98 mW in the tree and
-0.26 mW in the spare flops. That estimate reads high in absolute terms,
-since much of the activity does not map onto the global-route netlist, but
-the difference puts the block near 40.4 mW against the goal of 43.2 mW.
+of their own. In the release 1.2 run (``runs/release-1.2.rst``) the root
+gate drives 431 registers through 216 tree buffers, against 388 through
+180 in release 1.1, and ``make report-power`` reads 5.607 mW in those
+buffers (4.596 mW in release 1.1) and 0.253 mW in the 602 spare cells and
+ties, nearly all of it the spare flops' clock pins. Sign-off's power on
+the workload rose from 39.08 to 40.38 mW, of which about 1.26 mW is the
+spares' clock. On the workload's states the spares and ties leak 79 nW.
 
 Distance to a spare
 ~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``mme`` beside the network
 solver and the simulation time base. The ports and their protocol are in
 :doc:`interface`, and the floorplan in :doc:`floorplan`. The figures below
-are those of the release 1.1 database (``runs/release-1.1.rst``). A rebuilt
+are those of the release 1.2 database (``runs/release-1.2.rst``). A rebuilt
 layout changes them, and
 the views of each build state their own.
 
@@ -26,8 +26,8 @@ is for the chip to keep, since the block has no shape on that layer.
 
 The static drop is limited to 3% per rail for block and chip together.
 Sign-off computes the block's part with the chip's TopMetal2 assumed to
-feed every strap at its crossings. The release 1.1 run measured 0.156% on
-VDD and 0.243% on VSS (2.92 mV). The block therefore takes 0.25%
+feed every strap at its crossings. The release 1.2 run measured 0.151% on
+VDD and 0.234% on VSS (2.81 mV). The block therefore takes 0.24%
 of the 3%, and the chip grid must stay within the rest. The share is to be
 taken again from the record of each later release run.
 
@@ -66,18 +66,21 @@ output the diffusion area of its driver (``ANTENNADIFFAREA``). The figures
 are written as in the kit's cell LEF, with the layer of the pin.
 ``flow/views.tcl`` finds the cells from the nets of the final database and
 takes each cell pin's area from the kit's cell and SRAM LEF. No port net
-reaches an antenna diode or an SRAM pin, so no input has a diffusion area.
-On the release 1.1 database the figures are:
+reaches an SRAM pin. The routing stage's antenna repair put three diodes
+on ``clk``, which is the only input with a diffusion area. On the release
+1.2 database the figures are:
 
 ================================================ ============================= ============
 pins                                             cells on the net              area (um2)
 ================================================ ============================= ============
-``s_axis_tdata`` (51 bits), ``s_axis_tlast``,    ``sg13g2_dlygate4sd3_1``      gate 0.1092
-``scan_in``, ``tbase_step``, ``tbase_hold``
-``s_axis_tdata`` (13 bits), ``s_axis_tvalid``,   ``sg13g2_buf_4``              gate 0.3146
-``m_axis_tready``, ``rst_n``, ``scan_en``
-``clk``                                          ``sg13g2_slgcp_1``,           gate 0.507
-                                                 ``sg13g2_dlygate4sd3_1``
+``s_axis_tdata`` (60 bits), ``s_axis_tlast``,    ``sg13g2_dlygate4sd3_1``      gate 0.1092
+``s_axis_tvalid``, ``scan_in``, ``tbase_step``,
+``tbase_hold``
+``s_axis_tdata`` (4 bits), ``m_axis_tready``,    ``sg13g2_buf_4``              gate 0.3146
+``rst_n``, ``scan_en``
+``clk``                                          ``sg13g2_slgcp_1``,           gate 0.507,
+                                                 ``sg13g2_dlygate4sd3_1``,     diff 6.0462
+                                                 three ``sg13g2_antennanp``
 ``m_axis_tdata`` (62 bits), ``m_axis_tlast``,    ``sg13g2_buf_4``              diff 1.4136
 ``m_axis_tvalid``, ``s_axis_tready``,
 ``scan_out``
@@ -97,9 +100,9 @@ the sign-off derates of 5% early and late, is:
 ======= ================= ========================================== ===============================
 corner  mean arrival (ns) register nearest the mean, early and late   latest register, no derates
 ======= ================= ========================================== ===============================
-slow    2.125             1.978, 2.272                               2.429
-typical 1.366             1.267, 1.465                               1.574
-fast    0.930             0.861, 1.000                               1.100
+slow    2.211             2.058, 2.364                               2.570
+typical 1.416             1.311, 1.520                               1.662
+fast    0.962             0.888, 1.036                               1.156
 ======= ================= ========================================== ===============================
 
 The last column is ``make check-clock`` (limit 2.7 ns, skew at most
@@ -145,14 +148,14 @@ function mode leaves this slack at the block's ``rst_n`` pin:
 ======= ============= ===========
 corner  netlist (ns)  model (ns)
 ======= ============= ===========
-slow    4.665         4.664
-typical 5.615         5.615
-fast    6.156         6.155
+slow    4.571         4.570
+typical 5.559         5.558
+fast    6.119         6.118
 ======= ============= ===========
 
-These figures come from ``make check-views`` on the release 1.1 database,
+These figures come from ``make check-views`` on the release 1.2 database,
 which writes them to ``build/mme/reports/reset_release.txt``, together with
-the same read-back at 0.3 ns and 2.5074 ns on every input (4.089 ns in the
+the same read-back at 0.3 ns and 2.5074 ns on every input (3.997 ns in the
 netlist and the model at the slow corner with 2.5074 ns). A later run
 refreshes that report.
 
@@ -162,7 +165,7 @@ numbers, one file for each mode and corner. Each input delay is its
 budget plus the arrival at the register nearest the mean (the late arrival
 for ``-max``, the early one for ``-min``), and each output delay its budget
 less that arrival. For example, the stream inputs at the slow corner have
-``-max`` 5.1718 ns (2.9 + 2.2718) and ``-min`` 1.9781 ns. The header of
+``-max`` 5.2636 ns (2.9 + 2.3636) and ``-min`` 2.0577 ns. The header of
 each file names its generator, the register and both arrivals. The files
 use only standard SDC commands on ports and clocks, so they also constrain
 an instance of the timing model.
@@ -224,9 +227,9 @@ Sign-off reads the copy of the flow scripts' platform instead, whose
 copy's SRAM files state the same revision 1.0.4 and differ from the kit's
 only in the output load limit, which they give as 6.4e-14 in picofarads.
 The flow repairs in both revisions (:doc:`implementation`). On the release
-1.1 database the flow's final report reads setup +0.007 ns at the slow
-corner and hold +0.031 ns at the fast corner, where sign-off reads +0.206
-and +0.064 ns. Both worst paths lie inside the block.
+1.2 database the flow's final report reads setup +0.006 ns at the slow
+corner and hold +0.032 ns at the fast corner, where sign-off reads +0.157
+and +0.061 ns. Both worst paths lie inside the block.
 
 Timing models
 -------------
@@ -295,24 +298,24 @@ The arcs are made as follows:
 ``make check-views`` reads each pair with the hand-off SDC as it stands
 and holds it to the netlist, read with its SPEF and the same SDC, at the
 ports. The largest differences of the model from the netlist on the
-release 1.1 database are (worst input and output setup and hold, and the
+release 1.2 database are (worst input and output setup and hold, and the
 reset release, in ps):
 
 ======= ================= ======================= =========================
 corner  hand-off SDC      every input at 0.3 ns   every input at 2.5074 ns
 ======= ================= ======================= =========================
-slow    -17.1 to +16.1    -3.5 to +3.8            -0.5 to +0.4
-typical -14.1 to +13.6    -2.5 to +2.6            -0.5 to +0.4
-fast    -9.7 to +9.7      -1.8 to +2.2            -0.5 to +0.8
+slow    -14.9 to +17.8    -3.4 to +3.7            -0.3 to +0.3
+typical -12.5 to +14.0    -2.3 to +2.6            -0.4 to +0.4
+fast    -9.0 to +9.9      -1.6 to +1.9            -0.3 to +0.4
 ======= ================= ======================= =========================
 
 The check allows 50 ps. With the hand-off SDC's driving cells the
 difference is larger than at a set transition. The arcs are characterized
 with an ideal ramp on ``clk``, while the driving cell sees the block's RC
 wire in the netlist and the model's lumped pin capacitance in the model.
-At the slow corner the model then reads the output ``scan_out[3]`` 16 ps
-later than the netlist, and setup and hold move by about as much in
-opposite directions.
+At the slow corner the model then reads the output ``m_axis_tdata[4]``
+18 ps later than the netlist for hold, and setup and hold move by about as
+much in opposite directions.
 
 Rebuilding and checks
 ---------------------

@@ -61,7 +61,9 @@ synthesis, placement, scan and tree reports, the repair at global route
 left -0.079 ns of slow hold in the first and none in the clone, and the
 ECO rounds took different paths from there. We read that as an order
 effect of the parallel stages under load (both runs shared the machine)
-and did not chase it further.
+and did not chase it further. The cause, found for release 1.2, was the tree
+stage's mirroring, whose result depended on the session's environment
+(``runs/release-1.2.rst``).
 
 ============================ ======== ======== ======== ======== ======== ========
 stage (release run)          setup    TNS      hold     hold     setup    hold

@@ -53,6 +53,11 @@ release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0     
 1.1 release, kit view         95d0030 route     -0.242   -4.33    -0.053 0        0    -          ``release-1.1.rst``
 1.1 release, kit view, ECO 4  cbd232a ECO       +0.007   0.00     0.031  0        0    -          ``release-1.1.rst``
 1.1 release, sign-off         cbd232a sign-off  +0.206   0.00     0.064  0        0    834,341    ``release-1.1.rst``
+1.2 build A, kit view         48e7826 CTS       +0.184   0.00     0.005  -        -    -          ``release-1.2.rst``
+1.2 build A, kit view         48e7826 GRT       -0.368   -11.58   -0.049 0        -    -          ``release-1.2.rst``
+1.2 build A, kit view         48e7826 route     -0.140   -1.71    -0.063 0        0    -          ``release-1.2.rst``
+1.2 build A, kit view, ECO 5  48e7826 ECO       +0.006   0.00     0.032  0        0    -          ``release-1.2.rst``
+1.2 build A, sign-off         48e7826 sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
@@ -73,3 +78,6 @@ the kit's fast corner.
 
 The 1.1 rows are timed like the release rows. Their power on the workload
 is in ``power-baseline.rst`` (tree-stage trials) and ``release-1.1.rst``.
+
+The 1.2 rows are timed like the 1.1 rows; build B of the same commit gave
+the same databases at every stage (``release-1.2.rst``).

@@ -13,38 +13,41 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
 ![Routed block](runs/final.png)
 
-The picture (`make picture-final`) shows the release 1.1 layout, with the
+The picture (`make picture-final`) shows the release 1.2 layout, with the
 units in separate colours and the fill in grey: the SRAM stack in three
 facing pairs on the east side, the lanes, solver and mechanics west of it,
 and the stream pins on the west edge.
 
 ## Status
 
-Commit 48e7826 is the candidate for release 1.2: a layout that rebuilds
-exactly from its commit (the tree stage's mirroring now runs in a session
-of its own, and every stage is fingerprinted), a late and an early timing
-model per corner with slew tables, spare cells for metal-only ECOs, and
-slew and load repaired at global route to the ECO's bounds. Its two clean
-builds have not finished at this commit, so the figures below are still
-release 1.1's.
+Release 1.2 is commit 56cd2df. It keeps release 1.1's clock, outline,
+function, bench and locked limits and adds a layout that rebuilds exactly
+from its commit, timing models that the chip can read for setup and hold
+at every corner and slew, and spare cells for metal-only ECOs
+(`runs/release-1.2.rst`). Two clean builds of commit 48e7826, each an
+uninterrupted `make signoff SIGNOFF_ARGS=--record` from an empty build
+folder at the pinned 8 threads, were equal at every stage (placement and
+routed wiring, by `make compare-builds`) and in all 85 sign-off figures,
+each ending in `SIGNOFF PASS mme: 29 passed`; `signoff run --release` on
+one of them passed with its record of 18 figures equal. Their project
+checks passed but the four view checks, which stopped on a rounding guard
+of the final timing report; commit 56cd2df widens it and changes no input
+of a layout stage, and the view checks then passed on the same database.
+The release run of commit 56cd2df itself, a third clean build, had not
+finished at this commit. The figures below are from build A of commit 48e7826.
 
-Release 1.1 is commit cbd232a, whose flow built the layout; later commits
-change only documents and run records. It lowers the power on the
-workload from 47.99 mW (release 1.0) to 39.08 mW, against a goal of at
-most 43.2 mW, at the same clock, outline and function
-(`runs/power-baseline.rst`, `runs/release-1.1.rst`). `make signoff
-SIGNOFF_ARGS=--record` in a clean clone with an empty build folder ended
-in `SIGNOFF PASS mme: 28 passed`, with every project check passing but
-`make check-views` (a listed miss below),
-`signoff run --release` on the same database in `SIGNOFF PASS mme: 29 passed` (its record of 18 figures equal), and `make views`
-wrote every hand-off view. The clone started at commit 95d0030 and was
-brought forward to cbd232a after its ECO; make then reran the ECO and the
-stages after it, and the earlier stages' inputs are equal in both
-commits. `signoff run --only lock` passes against the locked limits and
-bench. The figures below are from that run.
+Earlier releases stay buildable from their commits, each by `git checkout`
+and `make signoff` in an empty build folder at 8 threads:
 
-Release 1.0 (commit d4ca819, `runs/release-1.0.rst`) stays buildable:
-`git checkout d4ca819` and `make signoff` in an empty build folder.
+* release 1.1, commit cbd232a (`runs/release-1.1.rst`). Start make with a
+  minimal environment, as `.ci/run` does (for example `env -i PATH="$PATH"
+  PDK_ROOT="$PDK_ROOT" FLOW_HOME="$FLOW_HOME" PYTHON_EXE="$PYTHON_EXE"
+  HOME=$(mktemp -d) make signoff`): its tree stage mirrors cells in the same
+  session, and from an interactive shell it mirrored one cell differently,
+  which gave another routing (`doc/implementation.rst`, Repeatable builds).
+  Its `make check-views` fails on the models' output hold, a listed miss of
+  that release;
+* release 1.0, commit d4ca819 (`runs/release-1.0.rst`), in the same way.
 
 Closed:
 
@@ -53,75 +56,77 @@ Closed:
   of two-cycle resets from random start states, in mid-traffic and at every
   cycle of a step;
 * throughput and latency targets, measured by the bench;
-* power on the workload 39.08 mW (clock 14.17, sequential 13.20,
-  combinational 9.76, SRAMs 1.94), 18.6% below release 1.0;
+* power on the workload 40.38 mW (clock 15.18, sequential 13.44,
+  combinational 9.81, SRAMs 1.94) against the goal of 43.2 mW; the spare
+  cells cost about 1.26 mW of the 1.30 mW over release 1.1;
 * coverage (100% of lines and branches) and mutants (28 of 30 and 19 of
   20); two of the three surviving mutants are proved equivalent at the
   ports (`make check-mutants`);
 * equivalence of the final netlist with the synthesized one and with the
   RTL, structure, crossings;
 * setup and hold at every corner in both modes, in sign-off's view (slow
-  setup +0.206 ns, fast hold +0.064 ns) and in the flow's own report with
-  the kit's installed Liberty (slow setup +0.007 ns, fast hold +0.031 ns); slew, load and fanout;
+  setup +0.157 ns, fast hold +0.061 ns) and in the flow's own report with
+  the kit's installed Liberty (slow setup +0.006 ns, fast hold +0.032 ns);
+  slew, load and fanout, with no net over the ECO's own 2.0 ns bound;
 * placement, macros, power grid, routing (no open, short or rule
   violation), antennas, LVS and DRC with the kit's decks, and static IR
-  drop (0.24%);
+  drop (0.23%);
 * clocks, constraints and exceptions in both modes; clock insertion and
   skew at every corner by `make check-clock`;
+* repeatable layout: two clean builds equal at every stage and in every
+  sign-off figure, with `make compare-builds-bad` seen to reject one moved
+  cell;
+* hand-off views: a late and an early timing model per corner with slew
+  tables, held to the netlist within 50 ps at every corner and at 0.3 and
+  2.5074 ns of input slew, with the `rst_n` release timed as the hand-off
+  SDC does; the netlist and SPEF read back against the final report within
+  1 ps; the views' pins, supply pins and antenna figures;
+* 430 spare cells in 43 groups, every register within 211.3 um of a spare
+  of each kind (`make report-spares`);
 * the scan flush through all eight chains with every functional input
-  toggling, the four-state reset run, nothing on TopMetal2, the hand-off
-  netlist and SPEF read back against the final report within 1 ps, the
-  views' pins, supply pins and antenna figures, each with its check seen
-  to fail on a bad input; the
-  kit's antenna deck without its diode credit lists no gate.
+  toggling, the four-state reset run, nothing on TopMetal2, each project
+  check with its negative run; the kit's antenna deck without its diode
+  credit lists no gate.
 
 Open and known weaknesses:
 
-* `make check-views` fails: the timing models read the output hold of
-  `scan_out[3]` 58.5 ps (slow) and 56.4 ps (typical) better than the
-  netlist, against 50 ps allowed, because their one clock-to-output arc is
-  the latest path; at the fast corner, where hold is timed, the difference
-  is 49.8 ps (`doc/integration.rst`); on the release 1.0 database the
-  largest difference was 42.1 ps;
-* two runs of the same commit on a shared machine routed differently from
-  the repair at global route on (`runs/release-1.1.rst`); the first left
-  -0.239 ns after its ECO with the earlier ECO script, and only the clean
-  clone's run of the final flow was carried to sign-off;
-* the port registers arrive up to 0.263 ns from the mean, against sign-off's
-  0.3 ns (0.195 ns in release 1.0);
 * the third surviving mutant (`predictor_finish` machine bit) is
   equivalent only under a timing lemma that PDR left undecided after 90
-  minutes (`doc/verification.rst`);
+  minutes (`doc/verification.rst`); `make check-mutants` was not run for
+  this release;
 * the lane array is not placed in its own region: three region layouts
   lost timing and overflowed global routing (`runs/lane-region.rst`);
 * the timing models' clock-to-output arcs are nominal and must be derated
-  by the chip, and their `rst_n` arc counts the clock insertion that the
-  reset's max delay ignores, about 2 ns in the model's favour
-  (`doc/integration.rst`); the LEF's antenna figures leave out the block's
-  own wire from each pin;
+  by the chip, the early model takes its load dependence from the latest
+  path, only the worst path of each group is compared by `make
+  check-views`, and the chip must time `rst_n` with a max delay that
+  ignores clock latency (`doc/integration.rst`); the LEF's antenna figures
+  leave out the block's own wire from each pin;
+* the spare flops all hang under the root clock gate; a fix that uses a
+  spare must first clear its dont_touch; the distance rule comes from
+  placement estimates on release 1.1's slack (`doc/floorplan.rst`);
+* the flow's scripts were read, not tested, for unordered iteration, and
+  the environment was varied only on the tree stage;
 * the shift-mode scan port budgets are the project's choice, not the
-  requirements'; sign-off's DRC did not check density;
-* two nets keep slews over the ECO's own 2.0 ns bound, whose drivers have
-  no larger size (worst 2.144 ns at `place12516/A`, under the kit's limit of
-  2.507 ns), and `table_memory.memory_request_q[2]_reg/Q` drives 292 fF of
-  its 300 fF limit.
+  requirements'; sign-off's DRC did not check density; the stream and
+  select registers on the free branch are not clock-gated.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.206 ns (sign-off), +0.007 ns (kit's Liberty) | `runs/release-1.1.rst` |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.064 ns, slow +0.220 ns (sign-off); fast +0.031 ns, slow +0.174 ns (kit's Liberty) | `runs/release-1.1.rst` |
-| power on the workload, typical corner | <= 43.2 mW (release 1.1 goal) | 39.08 mW (release 1.0: 47.99) | `runs/release-1.1.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.157 ns (sign-off), +0.006 ns (kit's Liberty) | `runs/release-1.2.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.168 ns (sign-off); fast +0.032 ns, slow +0.123 ns (kit's Liberty) | `runs/release-1.2.rst` |
+| power on the workload, typical corner | <= 43.2 mW (goal) | 40.38 mW (release 1.1: 39.08) | `runs/release-1.2.rst` |
 | nine-phase step, both machines | <= 48 cycles | 45.0 | bench `workload` |
 | six-phase step, both machines | <= 24 cycles | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
 | both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), planned size now 38,000; 47,846 placed with scan, tree and repair | `doc/spec.rst`, Size |
-| utilization at the start | 53% | 53.0% at the floorplan, 58.7% routed | `doc/floorplan.rst` |
+| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
+| utilization at the start | 53% | 53.0% at the floorplan, 59.3% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.429 ns, 0.424 ns; typical 1.574, 0.285; fast 1.100, 0.223 | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.24% | `runs/release-1.1.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29, record 18 of 18 equal | `runs/release-1.1.rst` |
+| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.570 ns, 0.517 ns; typical 1.662, 0.347; fast 1.156, 0.265 | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.23% | `runs/release-1.2.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30, record 18 of 18 equal | `runs/release-1.2.rst` |
 
 ## Hand-off views
 
@@ -170,10 +175,12 @@ with ABC and Z3.
 | --- | --- |
 | `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run, the reset bench (`make check-reset`), each with its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in four timing rounds and a diode round, `6_eco1` to `6_eco4` and `6_eco`) |
-| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush with its two negative runs on the scan enable, clock insertion and skew, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, and the antenna probe |
+| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush with its two negative runs on the scan enable, clock insertion and skew, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, the build-comparison negative run, the spare-cell report and its negative run, and the antenna probe; it refuses `--record` and `--release` at another thread count than the pinned 8 |
+| `make compare-builds OTHER=DIR` | compares this build with the build in `DIR` stage by stage (sorted DEF sections of every stage's database, the synthesized netlist, the routed SPEF and the antenna list) and by every sign-off figure; `make compare-builds-bad` must see it reject one moved cell |
+| `make report-spares` | the spare cells of the final database (or `SPARES_DB`) by kind, with every location and the largest distance from a register to a spare of each kind, in `build/mme/reports/spares.txt`; it fails on a database without spares, and `make report-spares-bad` must see that on the placed database |
 | `make probe-antenna` | the kit's antenna deck without its diode credit on the final GDS; it lists gates over the ratio of 200 in `build/mme/probe_antenna/summary.txt` and fails only if it cannot run |
 | `make report-final` | the final timing of each mode and corner in `build/mme/reports/final_timing.txt`: WNS, TNS and the worst input, output and internal paths |
-| `make views` | the final timing report and the hand-off views in `build/mme/views/`: GDS, LEF, netlists, pin order, the SPEF and Liberty of each corner, and the standalone SDC of both modes at each corner |
+| `make views` | the final timing report and the hand-off views in `build/mme/views/`: GDS, LEF, netlists, pin order, the SPEF and the late and early Liberty models of each corner, and the standalone SDC of both modes at each corner |
 | `make check-views`, `make check-view-pins` | the views read back in OpenSTA against the final report, and the pins of netlist, LEF, pin order and Liberty against each other, each with its negative run (`-bad`) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make report-srams`, `make report-clock-cells` | the worst SRAM read path and SRAM input setup and hold at the four repair corners, and the cells that drive clock nets, on the final database |
@@ -183,4 +190,6 @@ with ABC and Z3.
 | `.ci/run` | what CI runs: `make test`, the flow through placement, `signoff run --early` on the placed database and the floorplan checks |
 
 `build/` is a working folder. A stage reruns when the content of its inputs
-changes.
+changes. Every stage runs at 8 threads; `THREADS=N` gives another count
+for a trial, which reruns every stage, is labelled in its logs and
+reports, and is never recorded or released.
