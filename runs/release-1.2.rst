@@ -153,15 +153,37 @@ of commit 56cd2df (build C, below).
 Release run
 -----------
 
-Build C, a clean clone of commit 56cd2df with an empty build folder,
-started like builds A and B, runs alone on the machine at 8 threads. It had
-not finished at this commit.
+Build C is a clean clone of commit 56cd2df with an empty build folder,
+started like builds A and B, at 8 threads, one uninterrupted ``make signoff
+SIGNOFF_ARGS=--record`` (167 minutes, exit status 0). ``make
+compare-builds`` against build A::
+
+    EQUAL 1_synth ... EQUAL 6_8_final      (all 17 stages, as above)
+    EQUAL verdict PASS / PASS
+    EQUAL 85 figures compared, run times left out
+
+Its sign-off and project checks::
+
+    SIGNOFF PASS mme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS check-floorplan, check-floorplan-bad, check-scan, check-scan-bad,
+         check-scan-enable-bad, check-scan-toggle-bad, check-clock,
+         check-clock-bad, check-gds, check-gds-bad, check-reset-x,
+         check-reset-x-bad, check-reset, check-reset-bad, check-views,
+         check-views-bad, check-view-pins, check-view-pins-bad,
+         compare-builds-bad, report-spares, report-spares-bad,
+         probe-antenna (0 gates)
+
+The record it wrote (``runs/signoff.csv``) is equal to build A's.
+``signoff run --release -j 8`` on build C's database::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Figures
 -------
 
-Sign-off of build A (the layout of commit 48e7826, which every layout
-stage of 56cd2df repeats), against release 1.1:
+Sign-off of the release run (build C; builds A and B give the same
+figures), against release 1.1:
 
 =============================== ============ ============ =======
 figure                          release 1.1  release 1.2  change
@@ -195,7 +217,7 @@ and sign-off's clocks check the port register spread (limit 0.3 ns).
 Cost of the spares
 ~~~~~~~~~~~~~~~~~~
 
-``make report-power`` on build A (its own reading, 40.16 mW of instances)
+``make report-power`` on build A's database, which equals build C's (its own reading, 40.16 mW of instances)
 against release 1.1's table:
 
 ==================================== ============ ============

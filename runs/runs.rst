@@ -58,6 +58,7 @@ release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0     
 1.2 build A, kit view         48e7826 route     -0.140   -1.71    -0.063 0        0    -          ``release-1.2.rst``
 1.2 build A, kit view, ECO 5  48e7826 ECO       +0.006   0.00     0.032  0        0    -          ``release-1.2.rst``
 1.2 build A, sign-off         48e7826 sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
+1.2 release (build C)         56cd2df sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the

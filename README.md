@@ -33,8 +33,14 @@ one of them passed with its record of 18 figures equal. Their project
 checks passed but the four view checks, which stopped on a rounding guard
 of the final timing report; commit 56cd2df widens it and changes no input
 of a layout stage, and the view checks then passed on the same database.
-The release run of commit 56cd2df itself, a third clean build, had not
-finished at this commit. The figures below are from build A of commit 48e7826.
+The release run is a third clean build of commit 56cd2df (build C), one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` from an empty build
+folder: equal to build A at every stage and in all 85 sign-off figures,
+`SIGNOFF PASS mme: 29 passed`, every project check and negative run
+passing, exit status 0 after 167 minutes, and `signoff run --release`
+on its database `SIGNOFF PASS mme: 30 passed` with the record of 18 figures
+equal; `make views` wrote every hand-off view. The figures below are from
+that run (equal to build A's).
 
 Earlier releases stay buildable from their commits, each by `git checkout`
 and `make signoff` in an empty build folder at 8 threads:
@@ -126,7 +132,7 @@ Open and known weaknesses:
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
 | clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.570 ns, 0.517 ns; typical 1.662, 0.347; fast 1.156, 0.265 | `make check-clock` |
 | static IR drop | <= 3% per rail | 0.23% | `runs/release-1.2.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30, record 18 of 18 equal | `runs/release-1.2.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `make signoff` exit 0; release run 30, record 18 of 18 equal | `runs/release-1.2.rst` |
 
 ## Hand-off views
 
