@@ -34,6 +34,7 @@ final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
 	flow/slacks.tcl flow/report_final.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
+	check-floorplan-final check-floorplan-final-bad \
 	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
 	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-spares report-spares-bad report-srams report-clock-cells report-power picture-final signoff views report-final \
 	check-views check-views-bad check-view-pins check-view-pins-bad compare-builds compare-builds-bad clean FORCE
@@ -375,21 +376,52 @@ check-view-pins-bad: views
 	@echo "check-view-pins-bad: the supply as an input pin was rejected"
 
 # CHECKS
+# The placed database holds the utilization band, the floorplan and the
+# flow settings; the final one the same floorplan with every cell, the
+# stitched chains and the wires.
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+check-floorplan-final: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	FLOORPLAN_STAGE=final BUILD_DIR=$(BUILD) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+
 # The check must reject a copy with one SRAM turned upright and one egress
-# pin moved north, and name both faults.
+# pin moved north, read with flow settings of seven scan chains, and name
+# all three faults.
 ALTERED := build/flow/altered
 check-floorplan-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(ALTERED)
 	ALTERED_DB=$(ALTERED)/3_place.odb $(OPENROAD) flow/alter_floorplan.tcl > $(ALTERED)/alter.log 2>&1
-	@if CHECK_DB=$(ALTERED)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(ALTERED)/check.log 2>&1; then \
+	@rm -rf $(ALTERED)/settings && mkdir -p $(ALTERED)/settings && cp -r flow $(ALTERED)/settings/
+	sed -i 's/^set scan_chain_count 8$$/set scan_chain_count 7/' $(ALTERED)/settings/flow/setup.tcl
+	@grep -q '^set scan_chain_count 7$$' $(ALTERED)/settings/flow/setup.tcl
+	@if (cd $(ALTERED)/settings && CHECK_DB=$(CURDIR)/$(ALTERED)/3_place.odb BUILD_DIR=$(CURDIR)/$(BUILD) \
+		$(OPENROAD) flow/check_floorplan.tcl) > $(ALTERED)/check.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed an altered floorplan"; exit 1; fi
 	@grep -q "FAIL .*is mirrored (MX)" $(ALTERED)/check.log
 	@grep -q "FAIL .*egress pins.*m_axis_tvalid" $(ALTERED)/check.log
+	@grep -q "FAIL  eight scan chains in the flow settings: set to 7" $(ALTERED)/check.log
 	@grep "^FAIL" $(ALTERED)/check.log
 	@echo "check-floorplan-bad: the altered floorplan was rejected"
+
+# The final check must reject a copy with chain 3 cut at its port, a wire
+# on TopMetal1 and a cell in the lowest SRAM's keep-out, and name all three.
+FINAL_ALTERED := $(BUILD)/check_floorplan_final_bad
+check-floorplan-final-bad: $(BUILD)/6_final.odb
+	@mkdir -p $(FINAL_ALTERED)
+	SOURCE_DB=$(BUILD)/6_final.odb ALTERED_DB=$(FINAL_ALTERED)/6_final.odb $(OPENROAD) tests/floorplan_bad/alter_final.tcl \
+		> $(FINAL_ALTERED)/alter.log 2>&1
+	@grep "^altered" $(FINAL_ALTERED)/alter.log
+	@if FLOORPLAN_STAGE=final BUILD_DIR=$(FINAL_ALTERED) CHECK_DB=$(FINAL_ALTERED)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl \
+		> $(FINAL_ALTERED)/check.log 2>&1; then \
+		echo "check-floorplan-final-bad: the check passed an altered final layout"; exit 1; fi
+	@grep -q "FAIL  eight scan chains stitched from scan_in to scan_out: 7 stitched, chain 3 not" $(FINAL_ALTERED)/check.log
+	@grep -q "FAIL  no signal pin or wire above Metal5 .*first altered_topmetal1" $(FINAL_ALTERED)/check.log
+	@moved=$$(sed -n 's/^altered: \(.*\) moved into the keep-out of .*/\1/p' $(FINAL_ALTERED)/alter.log); \
+		test -n "$$moved" && grep -qF "intruders, first $$moved" $(FINAL_ALTERED)/check.log
+	@grep "^FAIL" $(FINAL_ALTERED)/check.log
+	@echo "check-floorplan-final-bad: the altered final layout was rejected"
 
 # Four-state reset run in Icarus with the kit's cell and SRAM models.
 check-reset-x:
@@ -625,7 +657,7 @@ signoff: $(BUILD)/6_final.gds
 	@echo "Run: layout at threads $(THREADS), sign-off at -j $(SIGNOFF_CORES)" | tee $(LOGS)/signoff_run.txt
 	@status=0; \
 	signoff run signoff/mme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	for check in check-floorplan check-floorplan-bad check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad \
+	for check in check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad \
 		check-reset-x check-reset-x-bad check-reset check-reset-bad check-views check-views-bad check-view-pins check-view-pins-bad \
 		compare-builds-bad report-spares report-spares-bad probe-antenna; do \
 		echo "== $$check"; \

@@ -313,11 +313,22 @@ the floorplan:
 * every stream pin on Metal3 on the west edge, in its half and in the order
   of the pin list, the north pins on Metal2 or Metal4, and ``clk`` within
   10% of the middle of the edge;
-* signal routing on Metal1 to Metal5, supply pins on TopMetal1, and no shape
-  on TopMetal2;
-* eight scan chains once they are stitched. Until then the check says that
-  the chains are not stitched and leaves this item out.
+* signal routing on Metal1 to Metal5, supply pins on TopMetal1, no signal
+  pin above Metal5 and no shape on TopMetal2;
+* eight scan chains in the flow settings (``scan_chain_count``).
+
+``make check-floorplan-final`` holds the final database to the same items
+but utilization, so that the keep-outs see every cell that the tree, the
+repairs, the ECO and the fill placed. On that database it also requires
+routed signal nets, none of them with a wire above Metal5, and eight chains
+stitched, each from its ``scan_in`` port to the scan input of a flop and
+from a flop to its ``scan_out`` port. ``make signoff`` runs both checks.
 
 ``make check-floorplan-bad`` turns the lowest SRAM upright and moves
 ``m_axis_tvalid`` to the north end of the west edge in a copy of the
-database, and succeeds only if the check fails on both.
+placed database, reads it with a copy of the flow settings that sets seven
+chains, and succeeds only if the check names all three faults.
+``make check-floorplan-final-bad`` cuts chain 3 at its ``scan_in`` port,
+adds a signal wire on TopMetal1 and moves a cell into the lowest SRAM's
+halo in a copy of the final database, and succeeds only if the final check
+names all three.

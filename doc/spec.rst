@@ -406,11 +406,10 @@ that followed (``runs/rtl-timing.rst``) pipelined the lanes and the scalar
 MACs and brought the count to 35,620 cells, 5,415 of them flip-flops, in
 594,292 um2.
 
-The specification's limits give ``cells = 62000``. That figure is a
-ceiling at about twice the estimate, because synthesis settings alone move
-the count by half, and not a planned size. The planned size stays 38,000.
-Sign-off holds the synthesized netlist to 1.5 times the limit's figure, and
-its 35,620 cells would also be within 1.5 times the requirements' 31,000.
+The specification's limits give ``cells = 31000``, the requirements' planned
+figure. Sign-off holds the synthesized netlist to 1.5 times it (46,500
+cells). The synthesized netlist of the current RTL has 35,732 cells, 1.15
+times the figure, and the planned size stays 38,000.
 
 The RTL is frozen at commit f9e2d17, the commit of that timing pass. The
 first full pass to GDS and sign-off (``runs/first-pass.rst``) called for no

@@ -1,6 +1,15 @@
 source flow/lib.tcl
 source flow/pin_order.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
+# The placed database holds the floorplan and the flow settings, the final
+# one the chains, the wires and every cell that the tree, the repairs and
+# the ECO added.
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+set stage_database [dict create placed 3_place.odb final 6_final.odb]
+if {![dict exists $stage_database $stage]} {
+    error "FLOORPLAN_STAGE is $stage, not placed or final"
+}
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/[dict get $stage_database $stage]"}]
+puts "check_floorplan: $stage stage, $database"
 read_db $database
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -22,18 +31,20 @@ proc verdict {ok item {detail ""}} {
 # UTILIZATION
 # Standard cells and SRAMs over the core, after scan replacement and repair
 # but before the clock tree. The frozen outline starts the block at 53%.
-set utilization_band {48.0 58.0}
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+if {$stage eq "placed"} {
+    set utilization_band {48.0 58.0}
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * $used / $core_area}]
+    lassign $utilization_band low high
+    verdict [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "utilization %.1f%% within %.0f%% to %.0f%%" $utilization $low $high] \
+        [format "%.1f%% is outside the band" $utilization]
 }
-set utilization [expr {100.0 * $used / $core_area}]
-lassign $utilization_band low high
-verdict [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization %.1f%% within %.0f%% to %.0f%%" $utilization $low $high] \
-    [format "%.1f%% is outside the band" $utilization]
 
 # SRAM STACK
 set srams [find_srams]
@@ -67,6 +78,12 @@ foreach sram $srams {
 # KEEP-OUTS
 # Every SRAM keeps a halo, and no row and no standard cell enters it.
 set rows [$block getRows]
+set cell_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        incr cell_count
+    }
+}
 foreach sram $srams {
     set name [$sram getName]
     set halo [$sram getHalo]
@@ -95,7 +112,7 @@ foreach sram $srams {
             lappend intruders [$inst getName]
         }
     }
-    verdict [expr {![llength $intruders]}] "$name keep-out is empty" \
+    verdict [expr {![llength $intruders]}] "$name keep-out is empty of rows and of all $cell_count standard cells" \
         "[llength $intruders] intruders, first [lindex $intruders 0]"
 }
 
@@ -184,10 +201,12 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    incr routed_nets
     foreach shape [$wire getShapes] {
         set layer [$shape getTechLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
@@ -196,7 +215,14 @@ foreach net [$block getNets] {
         }
     }
 }
-verdict [expr {![llength $high]}] "no signal pin or wire above Metal5" "[llength $high], first [lindex $high 0]"
+if {$stage eq "final"} {
+    verdict [expr {$routed_nets > 0}] "signal nets routed ($routed_nets)" "no signal net has a wire"
+    verdict [expr {![llength $high]}] "no signal pin or wire above Metal5 on $routed_nets routed nets" \
+        "[llength $high], first [lindex $high 0]"
+} else {
+    verdict [expr {![llength $high]}] "no signal pin above Metal5 (the wires are checked on the final database)" \
+        "[llength $high], first [lindex $high 0]"
+}
 
 set top_metal {}
 foreach net [$block getNets] {
@@ -235,8 +261,10 @@ foreach obstruction [$block getObstructions] {
 verdict [expr {![llength $top_metal]}] "nothing drawn on TopMetal2" "[llength $top_metal] shapes, first [lindex $top_metal 0]"
 
 # SCAN CHAINS
-# A chain exists once its scan_in port reaches the scan input of a flop,
-# through the port buffer if there is one.
+verdict [expr {$scan_chain_count == 8}] "eight scan chains in the flow settings" "set to $scan_chain_count"
+
+# A chain is stitched once its scan_in port reaches the scan input of a
+# flop and its scan_out port is driven by a flop, through port buffers.
 proc reaches_scan_input {net depth} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -254,17 +282,37 @@ proc reaches_scan_input {net depth} {
     }
     return 0
 }
-set chains 0
-foreach pin [expand_pins {scan_in[0..7]}] {
-    set net [[$block findBTerm $pin] getNet]
-    if {$net ne "NULL" && [reaches_scan_input $net 4]} {
-        incr chains
+proc driven_by_flop {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {sg13g2_sdf*} $master]} {
+            return 1
+        }
+        if {$depth > 0 && [string match {sg13g2_buf_*} $master]} {
+            set input [$inst findITerm A]
+            return [expr {[$input getNet] ne "NULL" && [driven_by_flop [$input getNet] [expr {$depth - 1}]]}]
+        }
     }
+    return 0
 }
-if {$chains == 0} {
-    puts "NOTE  scan chains are not stitched yet, so the chain count is not checked"
+if {$stage eq "final"} {
+    set chains 0
+    set broken {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        if {$in_net ne "NULL" && [reaches_scan_input $in_net 4] && $out_net ne "NULL" && [driven_by_flop $out_net 4]} {
+            incr chains
+        } else {
+            lappend broken $chain
+        }
+    }
+    verdict [expr {$chains == 8 && $chains == $scan_chain_count}] "eight scan chains stitched from scan_in to scan_out" \
+        "$chains stitched, chain [join $broken {, }] not"
 } else {
-    verdict [expr {$chains == 8}] "eight scan chains" "$chains stitched"
+    puts "NOTE  the stitched chains are checked on the final database"
 }
 
 puts "check_floorplan: $passed passed, $failed failed"

@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
     }
     lappend flops $inst
 }
-set chain_count 8
-if {[llength $flops] < $chain_count} {
+
+if {[llength $flops] < $scan_chain_count} {
     error "found [llength $flops] scan flops"
 }
 
@@ -74,8 +74,8 @@ set entries [lsort -integer -index 1 $entries]
 set band [database_units [expr {4 * 3.78}]]
 set chains {}
 set first 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {[llength $entries] / $chain_count + ($chain < [llength $entries] % $chain_count)}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set length [expr {[llength $entries] / $scan_chain_count + ($chain < [llength $entries] % $scan_chain_count)}]
     set strip [lrange $entries $first [expr {$first + $length - 1}]]
     incr first $length
     set middle [expr {$length / 2}]
@@ -139,7 +139,7 @@ proc output_net {inst} {
 }
 
 set file [open $build_dir/4_scan_chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [lindex $chains $chain]
 
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -354,7 +354,7 @@ check_placement -verbose -report_file_name $report_dir/scan_check.txt
 # CHAIN REPORT
 set file [open $report_dir/scan_chains.txt w]
 puts $file [format "%5s %6s %10s  %-50s %s" chain flops "span (um)" "first flop" "last flop"]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [lindex $chains $chain]
     set span 0
     lassign [centre [lindex $order 0]] last_x last_y

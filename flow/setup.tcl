@@ -34,3 +34,6 @@ puts "Run: $thread_label"
 set site CoreSite
 set signal_layers Metal1-Metal5
 set supply_pin_layer TopMetal1
+
+# SCAN
+set scan_chain_count 8

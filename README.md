@@ -127,7 +127,7 @@ Open and known weaknesses:
 | voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
 | both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
+| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), 1.15 times the limit's 31,000 against sign-off's bar of 1.5; planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
 | utilization at the start | 53% | 53.0% at the floorplan, 59.3% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
 | clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.570 ns, 0.517 ns; typical 1.662, 0.347; fast 1.156, 0.265 | `make check-clock` |
@@ -188,7 +188,7 @@ with ABC and Z3.
 | `make report-final` | the final timing of each mode and corner in `build/mme/reports/final_timing.txt`: WNS, TNS and the worst input, output and internal paths |
 | `make views` | the final timing report and the hand-off views in `build/mme/views/`: GDS, LEF, netlists, pin order, the SPEF and the late and early Liberty models of each corner, and the standalone SDC of both modes at each corner |
 | `make check-views`, `make check-view-pins` | the views read back in OpenSTA against the final report, and the pins of netlist, LEF, pin order and Liberty against each other, each with its negative run (`-bad`) |
-| `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make check-floorplan`, `make check-floorplan-final` | hold the placed database and the flow settings to the floorplan and scan targets (utilization, keep-outs, pin sides, SRAM orientation, eight chains in the settings, routing layers), and the final database to the same but utilization, with every cell in the keep-outs, the routed wires and the eight stitched chains; each with its negative run (`-bad`) |
 | `make report-srams`, `make report-clock-cells` | the worst SRAM read path and SRAM input setup and hold at the four repair corners, and the cells that drive clock nets, on the final database |
 | `make report-power` | the final layout's power by kind, unit and clock gate on the activity and typical SPEF of the last sign-off run, in `build/mme/reports/power/table.txt` |
 | `make check-mutants` | the equivalence proofs of the surviving mutants and their negative run, about 30 minutes, not in `make test` |
