@@ -137,8 +137,12 @@ ports                                  max (ns)  min (ns)  mode
 ``rst_n`` is asynchronous and is synchronized inside the block. Its release
 must reach the two synchronizer flops within one period (7.30 ns in
 function, 40.0 ns in shift), with no hold relation to ``clk``, and it must
-be low for at least two cycles. In shift the stream and time-base ports
-have no budget and are bounded by the shift period alone.
+be low for at least two cycles. Its fall clears ``s_axis_tready``,
+``m_axis_tvalid`` and ``m_axis_tlast`` at once, not at an edge of ``clk``,
+and no timing view carries that path. A solver that runs on through a reset
+of the block alone must clear its registers of these three ports with the
+same ``rst_n``. In shift the stream and time-base ports have no budget and
+are bounded by the shift period alone.
 
 The reset release is timed with a max delay of one period that ignores
 clock latency, so its slack does not depend on the chip's clock tree. With
@@ -177,7 +181,9 @@ The solver and the time base must register ``tbase_hold`` with the same
 latency as the block (one register) and freeze at the same edges, so that
 no beat transfers on either stream and no strobe is seen at a held edge.
 The hold reaches every register, clock gate and SRAM of the block through
-the root clock gate one cycle after it is sampled.
+the root clock gate one cycle after it is sampled. Around a reset of the
+block the time base must keep ``tbase_hold`` low, as the Reset section of
+:doc:`interface` requires.
 
 Test
 ----

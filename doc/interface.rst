@@ -99,32 +99,35 @@ The header's bits 2:0 select the SRAM (0 to 5) and bits 14:8 give the first
 row. Its other payload bits are unused. Each data beat for SRAMs 0 to 3 is
 one word, ``g_aa``, ``g_ab`` and ``g_bb`` as values 0, 1 and 2. A word for
 SRAM 4 or 5 takes two beats: the first carries shapes 0 to 2 of the word in
-bits 47:0, the second shape 3 in bits 15:0. The row advances by one after
-each word, modulo 128 within the machine's half. Each data beat is written
-as it arrives. A shape word whose second beat never arrives (the packet
-ends, is cut by a header or by reset) may or may not keep the three shapes
-of its first beat, so the solver must load that word again.
+bits 47:0, the second shape 3 in bits 15:0. Bits 53:48 of the first beat
+and bits 53:16 of the second are unused. The row advances by one after each
+word, modulo 128 within the machine's half. Each data beat is written as it
+arrives. A shape word whose second beat never arrives (the packet ends, is
+cut by a header or by reset) may or may not keep the three shapes of its
+first beat, so the solver must load that word again.
 
 Result packets
 ~~~~~~~~~~~~~~
 
 A result packet carries the phase currents of one step, beat b holding
 x(3b), x(3b+1), x(3b+2). Its header field holds RESULT6 or RESULT9, the
-machine, and bits 4:0 of the step count at that step's acceptance. Result
-packets leave in the order in which their voltage packets were accepted.
+machine, and bits 4:0 of the step count at the edge that accepts the last
+beat of its voltage packet (see Ordering). Result packets leave in the order
+in which their voltage packets were accepted.
 
 Malformed packets
 -----------------
 
-A packet is malformed when its header has an unknown type or a nonzero
-reserved field, when ``tlast`` is high before its last beat or low on it,
-when a header arrives where a data beat is due, when a table-load header
-selects SRAM 6 or 7, or when a shape table ends in the middle of a word. A
-malformed packet has no effect, except that the words a table-load packet
-wrote before the fault stay written. The ingress then drops beats until the
-next header; a header arriving where a data beat was due is itself taken as
-the start of a new packet. A header with ``tlast`` high and a length of one
-beat is malformed too. The engine reports no error.
+A packet is malformed when its header has a type other than 1 to 4 or a
+nonzero reserved field, when ``tlast`` is high before its last beat or low
+on it, when a header arrives where a data beat is due, when a table-load
+header selects SRAM 6 or 7, or when a shape table ends in the middle of a
+word. A malformed packet has no effect, except that the words a table-load
+packet wrote before the fault stay written. The ingress then drops beats
+until the next header; a header arriving where a data beat was due is
+itself taken as the start of a new packet. A header with ``tlast`` high and
+a length of one beat is malformed too. A data beat outside a packet is
+dropped. The engine reports no error.
 
 Register and state summary
 --------------------------
@@ -182,19 +185,22 @@ reset in mid-packet (egress)         ``m_axis_tvalid`` falls; the solver
                                      for a header
 egress backpressure                  each machine has one result buffer;
                                      while it is full that machine's next
-                                     inverse stage waits, and a voltage
-                                     packet for it waits at the ingress
+                                     inverse stage waits, and the voltage
+                                     packet after the waiting step waits
+                                     at the ingress
 malformed packet                     no effect, see above
 ==================================== =====================================
 
 Hold
 ----
 
-``tbase_hold`` is sampled at every edge into the hold register. When the
-hold register is high, the next edge changes no register, SRAM or output,
-and no beat transfers on either stream. The solver and the time base
-register ``tbase_hold`` with the same latency and freeze at the same edges,
-so ``tbase_step``, ``s_axis_*`` and ``m_axis_tready`` keep their values over
+``tbase_hold`` is sampled at every edge into the hold register. The
+synchronized reset clears that register, so no edge is frozen before the
+third edge after ``rst_n`` is first sampled high. When the hold register is
+high, the next edge changes no register, SRAM or output, and no beat
+transfers on either stream. The solver and the time base register
+``tbase_hold`` with the same latency and freeze at the same edges, so
+``tbase_step``, ``s_axis_*`` and ``m_axis_tready`` keep their values over
 the frozen edges.
 
 Reset
@@ -207,11 +213,10 @@ Strobes count from the edge after that, and ``s_axis_tready`` is low up to
 and including that edge, so the first beat can transfer at the third edge
 after ``rst_n`` is first sampled high.
 
-The reset synchronizer is never held, so a run held at arbitrary cycles
-matches the unheld run only where the hold is low while ``rst_n`` is low
-and for four cycles after.
-The tables keep their contents, except that a word accepted in the last
-three cycles before ``rst_n`` falls may or may not be written.
+``tbase_hold`` must be low while ``rst_n`` is low and for four cycles
+after, because the hold register is cleared by the reset. The tables keep
+their contents, except that a table-load beat accepted in the last three
+unheld cycles before ``rst_n`` falls may or may not be written.
 
 Scan
 ----

@@ -333,11 +333,17 @@ The ingress accepts the header of a voltage packet for machine m only when
   has not started its current stage, or the other step has at most 5 bus
   cycles left (7 when the new packet is nine-phase).
 
+A step is in flight from the edge that accepts its voltage header until it
+has finished all four, at the latest one cycle after the edge that transfers
+its last result beat.
+
 While a step is in flight, the ingress first sees each beat on the port and
 takes it one cycle later, because a beat that turns out to be a voltage
 header must not be taken before its step can start. Beats then arrive at
 most every second cycle, and the margins above are two cycles a beat plus
-one. With no step in flight the ingress takes a beat every cycle.
+one. With no step in flight the ingress takes the beats after a header
+every cycle, up to the one with ``tlast`` high, and a beat outside a packet,
+a header included, at the second edge at which it is offered.
 
 Results leave in acceptance order, because the inverse stage of the younger
 step waits until that of the older step has started.
@@ -350,24 +356,34 @@ the predictors of a machine take n cycles. The mechanical MAC forms one
 product a cycle and keeps an accumulator for each machine, so that the two
 machines' torque and speed products can interleave.
 
-Figures at NLANES = 6 and P = 6, counted from the edge that accepts the
-first voltage beat to the edge that transfers the last result beat, as the
-bench's workload run measures them (see ``runs/``):
+The figures below are at NLANES = 6 and P = 6. Latency counts from the edge
+that accepts the first voltage beat to the edge that transfers the last
+result beat. A step figure is the mean number of cycles per machine step
+while the two machines' steps alternate back to back, as the bench's
+workload run measures it (see ``runs/``).
 
-============================== ======== ======
-figure                         measured target
-============================== ======== ======
-worst latency, any step        57       58
-nine-phase step, both machines 45.0     48
-six-phase step, both machines  19.5     24
-============================== ======== ======
+===================================== ======== ======
+figure                                measured target
+===================================== ======== ======
+worst latency, any step               58       58
+nine-phase step, machines alternating 45.0     48
+six-phase step, machines alternating  19.5     24
+===================================== ======== ======
 
+A step whose voltage beats are offered back to back, and for which
+``m_axis_tready`` stays high from the acceptance of the step before it (of
+either machine), transfers its last result beat at most 58 cycles after the
+edge that accepts its first voltage beat. The 58 cycles are reached with
+six- and nine-phase steps mixed and a packet for one machine offered while
+the other machine's step runs, which no bench case in the repository does.
+The workload run's worst step takes 57.
 Every bench run without gaps or backpressure checks the latency of every
 step against 58 cycles. A result beat leaves one edge after the lanes write
 the result buffer.
 
-With both nine-phase packets offered at the strobe, the second machine's
-results leave about 100 cycles after the strobe, inside the 137-cycle step.
+With both nine-phase packets offered back to back, the first header from
+the edge that samples ``tbase_step`` high, the second machine's last result
+beat transfers about 100 cycles after that edge, inside the 137-cycle step.
 
 Size
 ----
@@ -465,8 +481,8 @@ high. Its minimum length is two clock cycles low. While it is active,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. Reset clears the machine
 state, the parameters, the step count, every step in flight and every
 result not yet sent; the ingress then drops beats until a header. SRAM
-contents survive reset, except that a table word accepted in the last three
-cycles before reset asserts may or may not be written.
+contents survive reset, apart from the table-load beats named in the Reset
+section of :doc:`interface`.
 
 Clock gating is used throughout through ``mme_clkgate``, with the test
 enable on ``scan_en``. The block has full scan in eight chains

@@ -122,10 +122,10 @@ Open and known weaknesses:
 | clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.157 ns (sign-off), +0.006 ns (kit's Liberty) | `runs/release-1.2.rst` |
 | hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.168 ns (sign-off); fast +0.032 ns, slow +0.123 ns (kit's Liberty) | `runs/release-1.2.rst` |
 | power on the workload, typical corner | <= 43.2 mW (goal) | 40.38 mW (release 1.1: 39.08) | `runs/release-1.2.rst` |
-| nine-phase step, both machines | <= 48 cycles | 45.0 | bench `workload` |
-| six-phase step, both machines | <= 24 cycles | 19.5 | bench `workload` |
-| voltage-in to current-out latency | <= 58 cycles | 57 (worst step) | every bench run without gaps |
-| both nine-phase results inside one step | < 137 cycles after the strobe | 101 | bench `paced_pair` |
+| nine-phase step, the two machines' steps alternating back to back | <= 48 cycles per machine step | 45.0 | bench `workload` |
+| six-phase step, the two machines' steps alternating back to back | <= 24 cycles per machine step | 19.5 | bench `workload` |
+| voltage-in to current-out latency | <= 58 cycles | 58 (worst step, six- and nine-phase steps mixed; no committed bench case reaches it), 57 on the workload | specification, Acceptance; bench `workload` |
+| both nine-phase results inside one step | last result beat < 137 cycles after the edge that samples `tbase_step` high, the first header offered from that edge | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
 | standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), 1.15 times the limit's 31,000 against sign-off's bar of 1.5; planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
 | utilization at the start | 53% | 53.0% at the floorplan, 59.3% routed | `doc/floorplan.rst` |
