@@ -48,6 +48,7 @@ foreach {kind name pin} $pins {
     set arrival [get_property $pin arrival_max_rise]
     set early($name) [get_property $pin arrival_min_rise]
     set late_of($name) $arrival
+    set db_pin($name) [sta::sta_to_db_pin $pin]
     dict lappend late $kind [list $arrival $name]
     dict lappend late all [list $arrival $name]
 }
@@ -86,7 +87,7 @@ set block [ord::get_db_block]
 set parent [dict create]
 foreach {kind name pin} $pins {
     if {![info exists late_of($name)]} continue
-    set iterm [$block findITerm $name]
+    set iterm $db_pin($name)
     set child $name
     while {1} {
         lassign [net_driver [$iterm getNet]] driver inst
