@@ -114,12 +114,18 @@ The chosen taps are in ``build/mme/reports/cts_sram_leaves.txt``.
 
 ``make check-clock`` reads the arrival at every register and SRAM clock
 pin on the final layout with extracted parasitics, one corner a session,
-without derates, and fails where insertion exceeds 2.7 ns or skew exceeds
+with the derates of the constraints (0.95 early, 1.05 late, on cells and
+nets). The insertion delay is the latest late arrival. The skew of two
+pins is the late arrival of one less the early arrival of the other, less
+the pessimism of the path that they share (the late less the early
+arrival at the output of the last driver on both paths, as OpenSTA's
+CRPR). The check reports it for the latest and the earliest pin and as the
+worst pair over the whole tree, which it finds at each driver where paths
+part, and fails where insertion exceeds 2.7 ns or the worst pair exceeds
 0.6 ns at any corner, or where an SRAM pin is unclocked. ``make
 check-clock-bad`` puts SRAM 0's clock pin behind eight more
 ``sg13g2_buf_1`` in a copy of the final database, and succeeds only if the
-check then fails at that pin (3.047 ns of insertion and 0.930 ns of skew on
-the second pass).
+check then fails at that pin.
 
 SRAM pins
 ---------
