@@ -201,15 +201,25 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Each routed net's wire is decoded. A via counts by its upper layer.
+set top_level [$top_signal getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed_nets
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             lappend high [$net getName]
             break
         }
@@ -264,14 +274,18 @@ verdict [expr {![llength $top_metal]}] "nothing drawn on TopMetal2" "[llength $t
 verdict [expr {$scan_chain_count == 8}] "eight scan chains in the flow settings" "set to $scan_chain_count"
 
 # A chain is stitched once its scan_in port reaches the scan input of a
-# flop and its scan_out port is driven by a flop, through port buffers.
+# flop and its scan_out port is driven by a flop, through port buffers and
+# the buffers and delay cells of hold repair.
+proc is_repeater {master} {
+    return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
+}
 proc reaches_scan_input {net depth} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             return 1
         }
-        if {$depth > 0 && [string match {sg13g2_buf_*} [$master getName]] && [$iterm isInputSignal]} {
+        if {$depth > 0 && [is_repeater [$master getName]] && [$iterm isInputSignal]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"
                     && [reaches_scan_input [$output getNet] [expr {$depth - 1}]]} {
@@ -290,7 +304,7 @@ proc driven_by_flop {net depth} {
         if {[string match {sg13g2_sdf*} $master]} {
             return 1
         }
-        if {$depth > 0 && [string match {sg13g2_buf_*} $master]} {
+        if {$depth > 0 && [is_repeater $master]} {
             set input [$inst findITerm A]
             return [expr {[$input getNet] ne "NULL" && [driven_by_flop [$input getNet] [expr {$depth - 1}]]}]
         }
@@ -303,7 +317,7 @@ if {$stage eq "final"} {
     for {set chain 0} {$chain < 8} {incr chain} {
         set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-        if {$in_net ne "NULL" && [reaches_scan_input $in_net 4] && $out_net ne "NULL" && [driven_by_flop $out_net 4]} {
+        if {$in_net ne "NULL" && [reaches_scan_input $in_net 8] && $out_net ne "NULL" && [driven_by_flop $out_net 8]} {
             incr chains
         } else {
             lappend broken $chain
