@@ -181,123 +181,6 @@ proc load_count {net} {
     return [expr {[llength [$net getITerms]] - 1}]
 }
 
-# SPARE FLOPS
-# The spare flops lie on a grid far apart, so the tree builder hangs them on
-# branch nets, some hundreds of um away. One 770 um from its branch buffer
-# put the leaves of that branch 0.1 ns after the rest of the tree, and one
-# on a branch net beside it was the earliest pin of the tree. Each spare
-# flop therefore gets a buffer of its own beside the driver of a tap on the
-# path of its branch, a sg13g2_buf_8 where the flop is more than 150 um
-# away. The tap is first the one whose driver arrives closest to the
-# median register less 0.25 ns, a guess at the delay of the buffer and its
-# wire, and it moves one net up or down where the flop then lands more than
-# 0.1 ns after or 0.15 ns before the median.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-    set inst_name [get_property [get_cells -of_objects $clock_pin] full_name]
-    if {[get_property [get_cells -of_objects $clock_pin] ref_name] ne $sram_cell && ![string match spare_flop_* $inst_name]} {
-        lappend arrivals [get_property $clock_pin arrival_max_rise]
-    }
-}
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-
-proc driver_arrival {net} {
-    set driver [net_driver $net]
-    return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-}
-proc tap_spare {spare} {
-    lassign $spare inst buffer path choice
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    set net [lindex $path $choice 0]
-    $buffer setLocation {*}[[[net_driver $net] getInst] getLocation]
-    $input connect $net
-}
-set spares {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![string match spare_flop_* [$inst getName]]} continue
-    set pin [$inst findITerm CLK]
-    set net [$pin getNet]
-    set path {}
-    while {[llength $path] < 4} {
-        lappend path [list $net [driver_arrival $net]]
-        set driver [[net_driver $net] getInst]
-        if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    lassign [pin_centre $pin] pin_x pin_y
-    lassign [pin_centre [net_driver [$pin getNet]]] x y
-    set far [expr {abs($x - $pin_x) + abs($y - $pin_y) > [database_units 150.0]}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$far ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] \
-        "spare_clock_buffer_[llength $spares]"]
-    $buffer setPlacementStatus PLACED
-    set wire [odb::dbNet_create $block "spare_clock_[llength $spares]"]
-    $wire setSigType CLOCK
-    $pin disconnect
-    $pin connect $wire
-    [$buffer findITerm X] connect $wire
-    set choice 0
-    set index 0
-    foreach entry $path {
-        lassign $entry net arrival
-        if {$index > 0 && [load_count $net] < 8
-            && abs($arrival + 0.25 - $median) < abs([lindex $path $choice 1] + 0.25 - $median)} {
-            set choice $index
-        }
-        incr index
-    }
-    set spare [list $inst $buffer $path $choice]
-    tap_spare $spare
-    lappend spares $spare
-}
-
-# The next net up or down the path that has room, or the same.
-proc next_tap {path choice step} {
-    for {set index [expr {$choice + $step}]} {$index >= 0 && $index < [llength $path]} {incr index $step} {
-        if {$index == 0 || [load_count [lindex $path $index 0]] < 8} {
-            return $index
-        }
-    }
-    return $choice
-}
-estimate_parasitics -placement
-set moved 0
-set index 0
-foreach spare $spares {
-    lassign $spare inst buffer path choice
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    if {$arrival > $median + 0.1} {
-        set next [next_tap $path $choice 1]
-    } elseif {$arrival < $median - 0.15} {
-        set next [next_tap $path $choice -1]
-    } else {
-        set next $choice
-    }
-    if {$next == $choice} {
-        incr index
-        continue
-    }
-    lset spares $index 3 $next
-    tap_spare [lindex $spares $index]
-    incr moved
-    incr index
-}
-estimate_parasitics -placement
-set file [open $report_dir/cts_spare_flops.txt w]
-puts $file [format "median register %.3f ns, slow corner, derated, %d taps moved after the first estimate" $median $moved]
-foreach spare $spares {
-    lassign $spare inst buffer path choice
-    puts $file [format "%-20s %-14s from %-45s %.3f ns" [$inst getName] [[$buffer getMaster] getName] \
-        [[lindex $path $choice 0] getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
-}
-close $file
-puts [exec cat $report_dir/cts_spare_flops.txt]
-
 set leaves {}
 foreach net [tree_nets $root_net] {
     set flops 0
@@ -402,24 +285,14 @@ foreach sram $srams {
         error "no net above [$leaf getName] has room under the fanout limit for [$sram getName]/A_CLK"
     }
 
-    # The run from the tap to the channel is driven by a buffer of its own
-    # beside the tap's driver. Hung on the tap directly, the wires of four
-    # SRAMs on one net put its registers 64 ps late, the latest of the tree.
     set buffer [pin_buffer "sram_clock_buffer_$index" sg13g2_buf_8 $pin]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     [$buffer findITerm X] connect $net
     $pin connect $net
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "sram_clock_tap_$index"]
-    $tap setPlacementStatus PLACED
-    set run [odb::dbNet_create $block "sram_clock_run_$index"]
-    $run setSigType CLOCK
-    [$tap findITerm X] connect $run
-    [$buffer findITerm A] connect $run
-    set input [$tap findITerm A]
+    set input [$buffer findITerm A]
     set best NULL
     set tried 0
     foreach candidate $candidates {
-        $tap setLocation {*}[[[net_driver $candidate] getInst] getLocation]
         $input connect $candidate
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
@@ -433,7 +306,6 @@ foreach sram $srams {
         # Taps further up arrive earlier still.
         if {$arrival < $target && $best_arrival >= $target} break
     }
-    $tap setLocation {*}[[[net_driver $best] getInst] getLocation]
     $input connect $best
     puts $file [format "%-50s from %-38s %.3f ns, %d of %d taps tried, leaf %6.1f um away" \
         [$sram getName] [$best getName] $best_arrival $tried [llength $candidates] [microns $leaf_distance]]
@@ -540,157 +412,6 @@ puts $file "delay cells: [llength $best_chain] ([join $best_chain {, }])"
 close $file
 puts [exec cat $report_dir/cts_free_branch.txt]
 puts "Clock tree: [expr {[clock seconds] - $tree_start}] s"
-
-# GATED BRANCHES
-# The skew limit of 0.6 ns holds with OCV: the late arrival of one clock pin
-# less the early arrival of another, less the pessimism of the path that
-# they share, which for most pairs ends at the root gate. The branches
-# below the unit clock gates arrive earliest, so each gate whose earliest
-# pin falls below the floor that the latest pin sets gets sg13g2_buf_2
-# cells in front of its clock input, as many as keep its own latest pin
-# under the latest of the tree. The floor keeps 0.1 ns of the limit for
-# the repair, legalization and routing that follow: on a trial of this
-# stage the earliest pin moved 0.06 ns earlier after the trim.
-set skew_target 0.50
-proc tree_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match {sg13g2_buf_*} $master]} {
-            lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
-        } elseif {[string match {sg13g2_*df*} $master]} {
-            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $sinks
-}
-
-# This session holds the fast corner too, so a pin's early arrival would be
-# the fast one. At one corner the early and late arrivals differ only by
-# the derates, so the slow early arrival is the late one times 0.95 / 1.05.
-set early_ratio [expr {0.95 / 1.05}]
-proc sink_extremes {sinks} {
-    global early_ratio
-    set earliest 1e9
-    set latest 0.0
-    foreach pin $sinks {
-        set arrival [get_property $pin arrival_max_rise]
-        set earliest [expr {min($earliest, $arrival * $early_ratio)}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    return [list $earliest $latest]
-}
-set gates {}
-foreach inst [$block getInsts] {
-    if {$inst ne $root_gate && [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]} {
-        lappend gates [list [$inst getName] $inst [tree_sinks [[$inst findITerm GCLK] getNet]]]
-    }
-}
-set gates [lsort -index 0 $gates]
-set all_sinks [all_registers -edge_triggered -clock_pins]
-estimate_parasitics -placement
-set root_pin [get_pins [$root_gate getName]/GCLK]
-set root_credit [expr {[get_property $root_pin arrival_max_rise] * (1.0 - $early_ratio)}]
-lassign [sink_extremes $all_sinks] tree_earliest tree_latest
-set floor [expr {$tree_latest - $root_credit - $skew_target}]
-
-proc set_gate_delay {inst count} {
-    global block
-    set clock_pin [$inst findITerm CLK]
-    set name [$inst getName]
-    set first [$block findInst "gate_delay_0_$name"]
-    set net [expr {$first eq "NULL" ? [$clock_pin getNet] : [[$first findITerm A] getNet]}]
-    $clock_pin disconnect
-    set index 0
-    while {[set cell [$block findInst "gate_delay_${index}_$name"]] ne "NULL"} {
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy [$block findNet "gate_delay_${index}_net_$name"]
-        incr index
-    }
-    set location [$inst getLocation]
-    for {set index 0} {$index < $count} {incr index} {
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "gate_delay_${index}_$name"]
-        $cell setLocation {*}$location
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        set net [odb::dbNet_create $block "gate_delay_${index}_net_$name"]
-        $net setSigType CLOCK
-        [$cell findITerm X] connect $net
-    }
-    $clock_pin connect $net
-}
-
-# One cell is tried on every gate below the floor at once, then each gate
-# is given the count that its measured step calls for, and trimmed by one
-# where its latest pin passes the tree's latest or its earliest stays low.
-set delays [dict create]
-set steps [dict create]
-foreach gate $gates {
-    lassign $gate name inst sinks
-    lassign [sink_extremes $sinks] earliest latest
-    dict set before $name [list $earliest $latest]
-    if {$earliest < $floor} {
-        set_gate_delay $inst 1
-        dict set delays $name 1
-    }
-}
-estimate_parasitics -placement
-foreach gate $gates {
-    lassign $gate name inst sinks
-    if {![dict exists $delays $name]} continue
-    lassign [dict get $before $name] earliest latest
-    lassign [sink_extremes $sinks] delayed_earliest delayed_latest
-    set step [expr {max($delayed_earliest - $earliest, 0.02)}]
-    set count [expr {int(ceil(($floor - $earliest) / $step))}]
-    set room [expr {int(floor(($tree_latest - $latest) / ($step * (1.0 + 0.1 / 0.95))))}]
-    set count [expr {max(0, min($count, $room, 6))}]
-    dict set delays $name $count
-    set_gate_delay $inst $count
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    set changed 0
-    foreach gate $gates {
-        lassign $gate name inst sinks
-        if {![dict exists $delays $name]} continue
-        set count [dict get $delays $name]
-        lassign [sink_extremes $sinks] earliest latest
-        if {$latest > $tree_latest && $count > 0} {
-            incr count -1
-        } elseif {$earliest < $floor && $count < 6 && $latest < $tree_latest - 0.1} {
-            incr count
-        } else {
-            continue
-        }
-        dict set delays $name $count
-        set_gate_delay $inst $count
-        incr changed
-    }
-    if {!$changed} break
-}
-estimate_parasitics -placement
-lassign [sink_extremes $all_sinks] trimmed_earliest trimmed_latest
-set file [open $report_dir/cts_gated_branches.txt w]
-puts $file [format "tree: earliest %.3f ns early, latest %.3f ns late, root gate pessimism %.3f ns, floor %.3f ns, slow corner, derated" \
-    $tree_earliest $tree_latest $root_credit $floor]
-puts $file [format "after: earliest %.3f ns early, latest %.3f ns late, skew with OCV at the root gate %.3f ns" \
-    $trimmed_earliest $trimmed_latest [expr {$trimmed_latest - $trimmed_earliest - $root_credit}]]
-set cells 0
-foreach gate $gates {
-    lassign $gate name inst sinks
-    if {![dict exists $delays $name]} continue
-    lassign [dict get $before $name] earliest latest
-    lassign [sink_extremes $sinks] new_earliest new_latest
-    set count [dict get $delays $name]
-    incr cells $count
-    puts $file [format "%-60s %4d pins  %d cells  earliest %.3f -> %.3f  latest %.3f -> %.3f" \
-        $name [llength $sinks] $count $earliest $new_earliest $latest $new_latest]
-}
-puts $file "gates delayed: [llength [dict keys $delays]] of [llength $gates], $cells cells"
-close $file
-puts [exec cat $report_dir/cts_gated_branches.txt]
 
 # SRAM OUTPUTS
 # An SRAM output may drive only 0.06 pF, and its net runs along the channel
