@@ -247,13 +247,11 @@ Spare clock
 ~~~~~~~~~~~
 
 The spare flops take their clock from the root clock gate's net
-(``broadcast.clock_regs``), so the tree gives them a clock like any
-register, and a fix that uses one needs no change to the tree. Tying the
-clock and joining a leaf during the ECO would not work here: the leaf
-clusters hold 8 sinks, the kit's fanout limit, so a ninth load breaks the
-limit, and a new leaf buffer for it would be unbalanced against the tree.
-The tree stage gives each spare flop a buffer of its own at a tap chosen
-by arrival (:doc:`implementation`, Spare flops).
+(``broadcast.clock_regs``), so the tree builder gives them leaves like any
+register, and a fix that uses one needs no change to the tree. Tying the clock and
+joining a leaf during the ECO would not work here: the leaf clusters hold 8
+sinks, the kit's fanout limit, so a ninth load breaks the limit, and a new
+leaf buffer for it would be unbalanced against the tree.
 
 The cost is the clock power of 43 more sinks on a net that runs at the full
 clock rate. The spares lie far apart, so many of them need a leaf buffer

@@ -110,41 +110,7 @@ their inputs bind, while their input setup has slack to spare:
 The skew limit therefore binds, and each SRAM keeps the earliest tap whose
 estimated arrival is no more than 0.40 ns before the latest register,
 trying up to eight nets from its nearest register leaf toward the root.
-The run from the tap to the channel is driven by a second ``sg13g2_buf_8``
-beside the tap's driver, because four SRAM runs hung on one tap net put
-the registers on that net 64 ps late, the latest of the tree. The chosen
-taps are in ``build/mme/reports/cts_sram_leaves.txt``.
-
-Spare flops
-~~~~~~~~~~~
-
-The tree builder hangs the spare flops on branch nets, since they lie far
-from each other and from any leaf cluster. One spare flop 990 um from its
-branch buffer made that branch the latest of the tree, and another on a
-branch net beside it was among the earliest pins. Each spare flop
-therefore gets a buffer of its own (``sg13g2_buf_8`` beyond 150 um of its
-first driver, ``sg13g2_buf_4`` otherwise) beside the driver of a tap on
-its branch. The tap is first chosen by the driver's arrival, near the
-median register less 0.25 ns, and then moved one net with room up or down
-where the flop lands more than 0.1 ns after or 0.15 ns before the median.
-The taps are in ``build/mme/reports/cts_spare_flops.txt``.
-
-Gated branches
-~~~~~~~~~~~~~~
-
-With OCV the skew of two pins is the late arrival of one less the early
-arrival of the other, less the pessimism of their common path, which for
-most pairs ends at the root gate. The branches below the unit clock gates
-arrive earliest. Each unit gate whose earliest pin falls below a floor
-gets ``sg13g2_buf_2`` cells in front of its clock input, as many as keep
-its own latest pin under the latest of the tree. The floor is the latest
-late arrival less the root gate's pessimism less 0.50 ns, which keeps
-0.1 ns of the 0.6 ns limit for the repair, legalization and routing that
-follow. On a trial of the stage the earliest pin moved 0.06 ns earlier
-between the trim and the end of the stage. The tree stage's session holds
-the fast corner too, so the trim takes the slow early arrival as the late
-arrival times 0.95 / 1.05, which is exact at one corner. The delayed gates
-are in ``build/mme/reports/cts_gated_branches.txt``.
+The chosen taps are in ``build/mme/reports/cts_sram_leaves.txt``.
 
 ``make check-clock`` reads the arrival at every register and SRAM clock
 pin on the final layout with extracted parasitics, one corner a session,
@@ -160,6 +126,19 @@ part, and fails where insertion exceeds 2.7 ns or the worst pair exceeds
 check-clock-bad`` puts SRAM 0's clock pin behind eight more
 ``sg13g2_buf_1`` in a copy of the final database, and succeeds only if the
 check then fails at that pin.
+
+The tree above balances nominal arrivals and keeps the SRAM lead within
+the nominal skew limit. With OCV its worst pair is 0.758 ns, over the
+limit of 0.6 ns, a listed miss (``runs/release-1.3.rst``). The latest pins
+are the leaves below ``clknet_3_7_1_broadcast.clock_regs``, slowed by the
+wires of four SRAM taps on that net (64 ps) and of a spare flop that the
+tree builder hung 990 um from its branch buffer. The earliest are
+registers below unit clock gates, and the two share only the path to the
+root gate (0.07 ns of pessimism). A tree with a buffer for each SRAM tap
+and each spare flop and with delayed gated branches (commit 7cc0188)
+brought the worst pair to 0.659 ns and the latest pin from 2.698 to
+2.638 ns, but its spare flop buffers broke sign-off's clock slew limit at
+the typical corner.
 
 SRAM pins
 ---------

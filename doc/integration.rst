@@ -4,9 +4,9 @@ Integration notes
 These notes are for the chip team that places ``mme`` beside the network
 solver and the simulation time base. The ports and their protocol are in
 :doc:`interface`, and the floorplan in :doc:`floorplan`. The figures below
-are those of the release 1.2 database (``runs/release-1.2.rst``). A rebuilt
-layout changes them, and
-the views of each build state their own.
+are those of the release 1.2 database (``runs/release-1.2.rst``), which
+release 1.3 keeps unchanged (``runs/release-1.3.rst``). A rebuilt layout
+changes them, and the views of each build state their own.
 
 Outline and supplies
 --------------------
@@ -98,15 +98,15 @@ The block has its own tree. The mean arrival at the block's registers, with
 the sign-off derates of 5% early and late, is:
 
 ======= ================= ========================================== ===============================
-corner  mean arrival (ns) register nearest the mean, early and late   latest register, no derates
+corner  mean arrival (ns) register nearest the mean, early and late   latest pin, late derate (ns)
 ======= ================= ========================================== ===============================
-slow    2.211             2.058, 2.364                               2.570
-typical 1.416             1.311, 1.520                               1.662
-fast    0.962             0.888, 1.036                               1.156
+slow    2.211             2.058, 2.364                               2.698
+typical 1.416             1.311, 1.520                               1.746
+fast    0.962             0.888, 1.036                               1.214
 ======= ================= ========================================== ===============================
 
-The last column is ``make check-clock`` (limit 2.7 ns, skew at most
-0.6 ns). The chip's tree must deliver ``clk`` to the solver's and the time
+The last column is ``make check-clock`` (limit 2.7 ns, skew with OCV at
+most 0.6 ns, which the slow corner misses at 0.758 ns). The chip's tree must deliver ``clk`` to the solver's and the time
 base's registers on the block's ports at the block's mean arrival, so the
 block's ``clk`` pin must lead those registers by the mean arrival of each
 corner. A chip tree that differs by some amount moves every port budget

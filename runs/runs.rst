@@ -45,25 +45,30 @@ release, kit view              aa94935 GRT       -0.437   -22.45   -0.004 0     
 release, kit view              aa94935 route     -0.294   -6.22    -0.047 0        0    -          ``closure-margin.rst``
 release, kit view, ECO 3       aa94935 ECO       +0.002   0.00     0.030  0        0    -          ``closure-margin.rst``
 release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0        0    840,760    ``release-1.0.rst``
-1.1 first run, kit view       adb54fb CTS       +0.271   0.00     0.016  -        -    -          ``release-1.1.rst``
-1.1 first run, kit view       95d0030 GRT       -0.374   -10.49   -0.193 0        -    -          ``release-1.1.rst``
-1.1 first run, kit view       95d0030 route     -0.306   -6.05    -0.007 0        0    -          ``release-1.1.rst``
-1.1 first run, ECO 3 swaps    95d0030 ECO       -0.239   -0.42    0.032  0        0    -          ``release-1.1.rst``
-1.1 release, kit view         95d0030 GRT       -0.377   -10.59   -0.099 0        -    -          ``release-1.1.rst``
-1.1 release, kit view         95d0030 route     -0.242   -4.33    -0.053 0        0    -          ``release-1.1.rst``
-1.1 release, kit view, ECO 4  cbd232a ECO       +0.007   0.00     0.031  0        0    -          ``release-1.1.rst``
-1.1 release, sign-off         cbd232a sign-off  +0.206   0.00     0.064  0        0    834,341    ``release-1.1.rst``
-1.2 build A, kit view         48e7826 CTS       +0.184   0.00     0.005  -        -    -          ``release-1.2.rst``
-1.2 build A, kit view         48e7826 GRT       -0.368   -11.58   -0.049 0        -    -          ``release-1.2.rst``
-1.2 build A, kit view         48e7826 route     -0.140   -1.71    -0.063 0        0    -          ``release-1.2.rst``
-1.2 build A, kit view, ECO 5  48e7826 ECO       +0.006   0.00     0.032  0        0    -          ``release-1.2.rst``
-1.2 build A, sign-off         48e7826 sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
-1.2 release (build C)         56cd2df sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
+1.1 first run, kit view        adb54fb CTS       +0.271   0.00     0.016  -        -    -          ``release-1.1.rst``
+1.1 first run, kit view        95d0030 GRT       -0.374   -10.49   -0.193 0        -    -          ``release-1.1.rst``
+1.1 first run, kit view        95d0030 route     -0.306   -6.05    -0.007 0        0    -          ``release-1.1.rst``
+1.1 first run, ECO 3 swaps     95d0030 ECO       -0.239   -0.42    0.032  0        0    -          ``release-1.1.rst``
+1.1 release, kit view          95d0030 GRT       -0.377   -10.59   -0.099 0        -    -          ``release-1.1.rst``
+1.1 release, kit view          95d0030 route     -0.242   -4.33    -0.053 0        0    -          ``release-1.1.rst``
+1.1 release, kit view, ECO 4   cbd232a ECO       +0.007   0.00     0.031  0        0    -          ``release-1.1.rst``
+1.1 release, sign-off          cbd232a sign-off  +0.206   0.00     0.064  0        0    834,341    ``release-1.1.rst``
+1.2 build A, kit view          48e7826 CTS       +0.184   0.00     0.005  -        -    -          ``release-1.2.rst``
+1.2 build A, kit view          48e7826 GRT       -0.368   -11.58   -0.049 0        -    -          ``release-1.2.rst``
+1.2 build A, kit view          48e7826 route     -0.140   -1.71    -0.063 0        0    -          ``release-1.2.rst``
+1.2 build A, kit view, ECO 5   48e7826 ECO       +0.006   0.00     0.032  0        0    -          ``release-1.2.rst``
+1.2 build A, sign-off          48e7826 sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
+1.2 release (build C)          56cd2df sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.2.rst``
+1.3 OCV tree trial, kit view   7cc0188 CTS       +0.201   0.00     0.041  -        -    -          ``release-1.3.rst``
+1.3 OCV tree, build Y, kit     7cc0188 route     -0.297   -4.16    -0.026 0        0    -          ``release-1.3.rst``
+1.3 OCV tree, build Y, ECO 4   7cc0188 ECO       +0.011   0.00     0.031  0        0    -          ``release-1.3.rst``
+1.3 build X, kit view          6e2e4b8 route     -0.140   -1.71    -0.063 0        0    -          ``release-1.3.rst``
+1.3 release (build X)          5bf362b sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.3.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
 netlist of that hour, and compare settings on one netlist each. Rows
-marked (rtl) are steps of the RTL timing pass between commits.
+marked (rtl) are steps of the  RTL timing pass between commits.
 
 From the first pass on, hold is the worst hold slack of the fast corner,
 and the rows before sign-off use the flow's own extraction (nominal in the
@@ -81,4 +86,5 @@ The 1.1 rows are timed like the release rows. Their power on the workload
 is in ``power-baseline.rst`` (tree-stage trials) and ``release-1.1.rst``.
 
 The 1.2 rows are timed like the 1.1 rows; build B of the same commit gave
-the same databases at every stage (``release-1.2.rst``).
+the same databases at every stage (``release-1.2.rst``). The 1.3 rows are
+timed the same way; the OCV tree was not released.

@@ -13,38 +13,38 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
 ![Routed block](runs/final.png)
 
-The picture (`make picture-final`) shows the release 1.2 layout, with the
+The picture (`make picture-final`) shows the release 1.2 and 1.3 layout, with the
 units in separate colours and the fill in grey: the SRAM stack in three
 facing pairs on the east side, the lanes, solver and mechanics west of it,
 and the stream pins on the west edge.
 
 ## Status
 
-Release 1.2 is commit 56cd2df. It keeps release 1.1's clock, outline,
-function, bench and locked limits and adds a layout that rebuilds exactly
-from its commit, timing models that the chip can read for setup and hold
-at every corner and slew, and spare cells for metal-only ECOs
-(`runs/release-1.2.rst`). Two clean builds of commit 48e7826, each an
-uninterrupted `make signoff SIGNOFF_ARGS=--record` from an empty build
-folder at the pinned 8 threads, were equal at every stage (placement and
-routed wiring, by `make compare-builds`) and in all 85 sign-off figures,
-each ending in `SIGNOFF PASS mme: 29 passed`; `signoff run --release` on
-one of them passed with its record of 18 figures equal. Their project
-checks passed but the four view checks, which stopped on a rounding guard
-of the final timing report; commit 56cd2df widens it and changes no input
-of a layout stage, and the view checks then passed on the same database.
-The release run is a third clean build of commit 56cd2df (build C), one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` from an empty build
-folder: equal to build A at every stage and in all 85 sign-off figures,
-`SIGNOFF PASS mme: 29 passed`, every project check and negative run
-passing, exit status 0 after 167 minutes, and `signoff run --release`
-on its database `SIGNOFF PASS mme: 30 passed` with the record of 18 figures
-equal; `make views` wrote every hand-off view. The figures below are from
-that run (equal to build A's).
+Release 1.3 is commit 5bf362b (`runs/release-1.3.rst`). Its layout is
+release 1.2's: no input of a layout stage changed, and its clean build
+equals release 1.2's figures at every stage. It holds the block to three
+checks that were weaker than the requirements. `make check-floorplan-final`
+holds the final layout to the keep-outs, the wire layers and eight stitched
+chains, and `make check-floorplan` holds the flow setting to eight chains
+in CI. The limits' planned size is now 31,000 cells. `make check-clock`
+reads insertion and skew with the constraints' OCV derates, less the common
+path pessimism: insertion is 2.698 ns (limit 2.7) and the worst pair of
+clock pins 0.758 ns, over the 0.6 ns limit, a listed miss
+(`signoff/pending`, row `clock_skew_ocv`). One tree built for OCV (commit
+7cc0188) read 2.638 and 0.659 ns but broke sign-off's clock slew limit, so
+the release keeps release 1.2's tree. The release run is a clean clone of
+commit 6e2e4b8 with an empty build folder, built in a minimal environment
+at the pinned 8 threads (build X), then `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit 5bf362b on that build folder, where no stage ran
+again. It ended in `SIGNOFF PASS mme: 29 passed` with its record equal to
+release 1.2's, and every project check and negative run passed but
+`check-clock`, which fails on the listed skew, so `make signoff` exits
+with an error. The figures below are from that run.
 
 Earlier releases stay buildable from their commits, each by `git checkout`
 and `make signoff` in an empty build folder at 8 threads:
 
+* release 1.2, commit 56cd2df;
 * release 1.1, commit cbd232a (`runs/release-1.1.rst`). Start make with a
   minimal environment, as `.ci/run` does (for example `env -i PATH="$PATH"
   PDK_ROOT="$PDK_ROOT" FLOW_HOME="$FLOW_HOME" PYTHON_EXE="$PYTHON_EXE"
@@ -77,8 +77,12 @@ Closed:
 * placement, macros, power grid, routing (no open, short or rule
   violation), antennas, LVS and DRC with the kit's decks, and static IR
   drop (0.23%);
-* clocks, constraints and exceptions in both modes; clock insertion and
-  skew at every corner by `make check-clock`;
+* clocks, constraints and exceptions in both modes; clock insertion with
+  OCV at every corner, and skew with OCV at the typical and fast corners,
+  by `make check-clock`;
+* the floorplan, keep-outs, pin sides, SRAM orientation, routing layers and
+  eight scan chains on the placed and on the final layout (`make
+  check-floorplan`, `make check-floorplan-final`);
 * repeatable layout: two clean builds equal at every stage and in every
   sign-off figure, with `make compare-builds-bad` seen to reject one moved
   cell;
@@ -96,6 +100,11 @@ Closed:
 
 Open and known weaknesses:
 
+* the clock skew with OCV at the slow corner: 0.758 ns against 0.6 ns,
+  between a register below a unit clock gate and a leaf slowed by SRAM
+  tap wires and a spare flop's wire (`doc/implementation.rst`, Clock
+  tree); `make signoff` fails for `check-clock` alone; insertion with OCV
+  is 2.698 ns, 2 ps under its limit;
 * the third surviving mutant (`predictor_finish` machine bit) is
   equivalent only under a timing lemma that PDR left undecided after 90
   minutes (`doc/verification.rst`); `make check-mutants` was not run for
@@ -119,9 +128,9 @@ Open and known weaknesses:
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.157 ns (sign-off), +0.006 ns (kit's Liberty) | `runs/release-1.2.rst` |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.168 ns (sign-off); fast +0.032 ns, slow +0.123 ns (kit's Liberty) | `runs/release-1.2.rst` |
-| power on the workload, typical corner | <= 43.2 mW (goal) | 40.38 mW (release 1.1: 39.08) | `runs/release-1.2.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.157 ns (sign-off), +0.006 ns (kit's Liberty) | `runs/release-1.3.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.168 ns (sign-off); fast +0.032 ns, slow +0.123 ns (kit's Liberty) | `runs/release-1.3.rst` |
+| power on the workload, typical corner | <= 43.2 mW (goal) | 40.38 mW (release 1.1: 39.08) | `runs/release-1.3.rst` |
 | nine-phase step, the two machines' steps alternating back to back | <= 48 cycles per machine step | 45.0 | bench `workload` |
 | six-phase step, the two machines' steps alternating back to back | <= 24 cycles per machine step | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 58 (worst step, six- and nine-phase steps mixed; no committed bench case reaches it), 57 on the workload | specification, Acceptance; bench `workload` |
@@ -130,9 +139,9 @@ Open and known weaknesses:
 | standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), 1.15 times the limit's 31,000 against sign-off's bar of 1.5; planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
 | utilization at the start | 53% | 53.0% at the floorplan, 59.3% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew | <= 2.7 ns, <= 0.6 ns | slow 2.570 ns, 0.517 ns; typical 1.662, 0.347; fast 1.156, 0.265 | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.23% | `runs/release-1.2.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `make signoff` exit 0; release run 30, record 18 of 18 equal | `runs/release-1.2.rst` |
+| clock insertion, skew, with OCV | <= 2.7 ns, <= 0.6 ns at the slow corner | slow 2.698 ns, 0.758 ns (miss); typical 1.746, 0.507; fast 1.214, 0.380 | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.23% | `runs/release-1.3.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record equal to release 1.2's; `make signoff` fails for `check-clock` alone (skew with OCV) | `runs/release-1.3.rst` |
 
 ## Hand-off views
 
@@ -161,7 +170,7 @@ Open and known weaknesses:
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement and the back-end stages |
-| `signoff/` | sign-off configuration and the locked limits (no open item is listed) |
+| `signoff/` | sign-off configuration, the locked limits, and `pending` with the one open item (`clock_skew_ocv`) |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -181,7 +190,7 @@ with ABC and Z3.
 | --- | --- |
 | `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run, the reset bench (`make check-reset`), each with its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in four timing rounds and a diode round, `6_eco1` to `6_eco4` and `6_eco`) |
-| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan, scan flush with its two negative runs on the scan enable, clock insertion and skew, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, the build-comparison negative run, the spare-cell report and its negative run, and the antenna probe; it refuses `--record` and `--release` at another thread count than the pinned 8 |
+| `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan on the placed and on the final layout, scan flush with its two negative runs on the scan enable, clock insertion and skew with OCV, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, the build-comparison negative run, the spare-cell report and its negative run, and the antenna probe; it refuses `--record` and `--release` at another thread count than the pinned 8 |
 | `make compare-builds OTHER=DIR` | compares this build with the build in `DIR` stage by stage (sorted DEF sections of every stage's database, the synthesized netlist, the routed SPEF and the antenna list) and by every sign-off figure; `make compare-builds-bad` must see it reject one moved cell |
 | `make report-spares` | the spare cells of the final database (or `SPARES_DB`) by kind, with every location and the largest distance from a register to a spare of each kind, in `build/mme/reports/spares.txt`; it fails on a database without spares, and `make report-spares-bad` must see that on the placed database |
 | `make probe-antenna` | the kit's antenna deck without its diode credit on the final GDS; it lists gates over the ratio of 200 in `build/mme/probe_antenna/summary.txt` and fails only if it cannot run |
