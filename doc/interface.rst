@@ -38,8 +38,8 @@ A beat transfers at a rising edge of ``clk`` where ``tvalid`` and ``tready``
 are both high and the registered hold is low (see Hold). ``s_axis_tready``
 and ``m_axis_tvalid`` are low while reset is active. Once ``m_axis_tvalid``
 is high it stays high, with the same data, until the beat transfers, and the
-solver must do the same on the ingress. While a step is in flight the
-ingress takes at most one beat every second cycle (see :doc:`spec`).
+solver must do the same on the ingress. The ingress rate while
+a step is in flight is in :doc:`spec`, Acceptance.
 
 Beats and packets
 -----------------

@@ -339,11 +339,13 @@ its last result beat.
 
 While a step is in flight, the ingress first sees each beat on the port and
 takes it one cycle later, because a beat that turns out to be a voltage
-header must not be taken before its step can start. Beats then arrive at
-most every second cycle, and the margins above are two cycles a beat plus
-one. With no step in flight the ingress takes the beats after a header
-every cycle, up to the one with ``tlast`` high, and a beat outside a packet,
-a header included, at the second edge at which it is offered.
+header must not be taken before its step can start, except that it takes
+the data beats of a voltage packet every cycle while the other machine has
+no step in flight. Other beats then arrive at most every second cycle, and
+the margins above are two cycles a beat plus one. With no step in flight
+the ingress takes the beats after a header every cycle, up to the one with
+``tlast`` high, and a beat outside a packet, a header included, at the
+second edge at which it is offered.
 
 Results leave in acceptance order, because the inverse stage of the younger
 step waits until that of the older step has started.
