@@ -34,6 +34,26 @@ foreach sram $srams {
     $pin disconnect
 }
 
+# SPARE FLOPS
+# The spare flops for metal-only ECOs lie on a grid far apart. Left to the
+# tree builder, one hung 990 um from its branch buffer and made the latest
+# pins of that branch; on clock buffers of their own, in an earlier trial
+# tree, three broke sign-off's clock slew limit (150 ps at the typical
+# corner) and came out up to 0.23 ns earlier once routed than estimated.
+# They are taken off for the build and each joins the nearest register
+# leaf of the root gate's tree that has room under the fanout limit, where
+# it arrives with that leaf's registers.
+set spare_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[string match spare_flop_* [[$iterm getInst] getName]]} {
+        lappend spare_pins $iterm
+    }
+}
+foreach iterm $spare_pins {
+    $iterm disconnect
+}
+puts "Spare flops: [llength $spare_pins] taken off the root gate's net"
+
 # FREE-RUNNING REGISTERS
 # The hold register and the reset synchronizer are clocked ahead of the root
 # gate. Left on clk, they were balanced to the gated tree by a chain of 21
@@ -194,6 +214,32 @@ foreach net [tree_nets $root_net] {
     }
 }
 
+set file [open $report_dir/cts_spare_flops.txt w]
+set spare_distances {}
+foreach pin [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $spare_pins] {
+    lassign [pin_centre $pin] pin_x pin_y
+    set leaf NULL
+    foreach net $leaves {
+        if {[load_count $net] >= 8} continue
+        lassign [pin_centre [net_driver $net]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$leaf eq "NULL" || $distance < $leaf_distance} {
+            set leaf $net
+            set leaf_distance $distance
+        }
+    }
+    if {$leaf eq "NULL"} {
+        error "no register leaf of the root gate's tree has room for [[$pin getInst] getName]/CLK"
+    }
+    $pin connect $leaf
+    lappend spare_distances [microns $leaf_distance]
+    puts $file [format "%-20s on %-40s driver %6.1f um away" [[$pin getInst] getName] [$leaf getName] [microns $leaf_distance]]
+}
+puts $file [format "spare flops: %d, farthest %.1f um from its leaf driver" [llength $spare_pins] \
+    [expr {[llength $spare_distances] ? [tcl::mathfunc::max {*}$spare_distances] : 0.0}]]
+close $file
+puts [exec tail -1 $report_dir/cts_spare_flops.txt]
+
 set channels {}
 foreach region [$block getRegions] {
     if {[string match channel_* [$region getName]]} {
@@ -285,14 +331,24 @@ foreach sram $srams {
         error "no net above [$leaf getName] has room under the fanout limit for [$sram getName]/A_CLK"
     }
 
+    # The run from the tap to the channel is driven by a buffer of its own
+    # beside the tap's driver. Hung on the tap directly, the wires of four
+    # SRAMs on one net put its registers 64 ps late, the latest of the tree.
     set buffer [pin_buffer "sram_clock_buffer_$index" sg13g2_buf_8 $pin]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     [$buffer findITerm X] connect $net
     $pin connect $net
-    set input [$buffer findITerm A]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "sram_clock_tap_$index"]
+    $tap setPlacementStatus PLACED
+    set run [odb::dbNet_create $block "sram_clock_run_$index"]
+    $run setSigType CLOCK
+    [$tap findITerm X] connect $run
+    [$buffer findITerm A] connect $run
+    set input [$tap findITerm A]
     set best NULL
     set tried 0
     foreach candidate $candidates {
+        $tap setLocation {*}[[[net_driver $candidate] getInst] getLocation]
         $input connect $candidate
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
@@ -306,6 +362,7 @@ foreach sram $srams {
         # Taps further up arrive earlier still.
         if {$arrival < $target && $best_arrival >= $target} break
     }
+    $tap setLocation {*}[[[net_driver $best] getInst] getLocation]
     $input connect $best
     puts $file [format "%-50s from %-38s %.3f ns, %d of %d taps tried, leaf %6.1f um away" \
         [$sram getName] [$best getName] $best_arrival $tried [llength $candidates] [microns $leaf_distance]]
@@ -412,6 +469,157 @@ puts $file "delay cells: [llength $best_chain] ([join $best_chain {, }])"
 close $file
 puts [exec cat $report_dir/cts_free_branch.txt]
 puts "Clock tree: [expr {[clock seconds] - $tree_start}] s"
+
+# GATED BRANCHES
+# The skew limit of 0.6 ns holds with OCV: the late arrival of one clock pin
+# less the early arrival of another, less the pessimism of the path that
+# they share, which for most pairs ends at the root gate. The branches
+# below the unit clock gates arrive earliest, so each gate whose earliest
+# pin falls below the floor that the latest pin sets gets sg13g2_buf_2
+# cells in front of its clock input, as many as keep its own latest pin
+# under the latest of the tree. The floor keeps 0.1 ns of the limit for
+# the repair, legalization and routing that follow: on a trial of this
+# stage the earliest pin moved 0.06 ns earlier after the trim.
+set skew_target 0.50
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master]} {
+            lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+        } elseif {[string match {sg13g2_*df*} $master]} {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
+# This session holds the fast corner too, so a pin's early arrival would be
+# the fast one. At one corner the early and late arrivals differ only by
+# the derates, so the slow early arrival is the late one times 0.95 / 1.05.
+set early_ratio [expr {0.95 / 1.05}]
+proc sink_extremes {sinks} {
+    global early_ratio
+    set earliest 1e9
+    set latest 0.0
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival * $early_ratio)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {$inst ne $root_gate && [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]} {
+        lappend gates [list [$inst getName] $inst [tree_sinks [[$inst findITerm GCLK] getNet]]]
+    }
+}
+set gates [lsort -index 0 $gates]
+set all_sinks [all_registers -edge_triggered -clock_pins]
+estimate_parasitics -placement
+set root_pin [get_pins [$root_gate getName]/GCLK]
+set root_credit [expr {[get_property $root_pin arrival_max_rise] * (1.0 - $early_ratio)}]
+lassign [sink_extremes $all_sinks] tree_earliest tree_latest
+set floor [expr {$tree_latest - $root_credit - $skew_target}]
+
+proc set_gate_delay {inst count} {
+    global block
+    set clock_pin [$inst findITerm CLK]
+    set name [$inst getName]
+    set first [$block findInst "gate_delay_0_$name"]
+    set net [expr {$first eq "NULL" ? [$clock_pin getNet] : [[$first findITerm A] getNet]}]
+    $clock_pin disconnect
+    set index 0
+    while {[set cell [$block findInst "gate_delay_${index}_$name"]] ne "NULL"} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy [$block findNet "gate_delay_${index}_net_$name"]
+        incr index
+    }
+    set location [$inst getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "gate_delay_${index}_$name"]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block "gate_delay_${index}_net_$name"]
+        $net setSigType CLOCK
+        [$cell findITerm X] connect $net
+    }
+    $clock_pin connect $net
+}
+
+# One cell is tried on every gate below the floor at once, then each gate
+# is given the count that its measured step calls for, and trimmed by one
+# where its latest pin passes the tree's latest or its earliest stays low.
+set delays [dict create]
+set steps [dict create]
+foreach gate $gates {
+    lassign $gate name inst sinks
+    lassign [sink_extremes $sinks] earliest latest
+    dict set before $name [list $earliest $latest]
+    if {$earliest < $floor} {
+        set_gate_delay $inst 1
+        dict set delays $name 1
+    }
+}
+estimate_parasitics -placement
+foreach gate $gates {
+    lassign $gate name inst sinks
+    if {![dict exists $delays $name]} continue
+    lassign [dict get $before $name] earliest latest
+    lassign [sink_extremes $sinks] delayed_earliest delayed_latest
+    set step [expr {max($delayed_earliest - $earliest, 0.02)}]
+    set count [expr {int(ceil(($floor - $earliest) / $step))}]
+    set room [expr {int(floor(($tree_latest - $latest) / ($step * (1.0 + 0.1 / 0.95))))}]
+    set count [expr {max(0, min($count, $room, 6))}]
+    dict set delays $name $count
+    set_gate_delay $inst $count
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach gate $gates {
+        lassign $gate name inst sinks
+        if {![dict exists $delays $name]} continue
+        set count [dict get $delays $name]
+        lassign [sink_extremes $sinks] earliest latest
+        if {$latest > $tree_latest && $count > 0} {
+            incr count -1
+        } elseif {$earliest < $floor && $count < 6 && $latest < $tree_latest - 0.1} {
+            incr count
+        } else {
+            continue
+        }
+        dict set delays $name $count
+        set_gate_delay $inst $count
+        incr changed
+    }
+    if {!$changed} break
+}
+estimate_parasitics -placement
+lassign [sink_extremes $all_sinks] trimmed_earliest trimmed_latest
+set file [open $report_dir/cts_gated_branches.txt w]
+puts $file [format "tree: earliest %.3f ns early, latest %.3f ns late, root gate pessimism %.3f ns, floor %.3f ns, slow corner, derated" \
+    $tree_earliest $tree_latest $root_credit $floor]
+puts $file [format "after: earliest %.3f ns early, latest %.3f ns late, skew with OCV at the root gate %.3f ns" \
+    $trimmed_earliest $trimmed_latest [expr {$trimmed_latest - $trimmed_earliest - $root_credit}]]
+set cells 0
+foreach gate $gates {
+    lassign $gate name inst sinks
+    if {![dict exists $delays $name]} continue
+    lassign [dict get $before $name] earliest latest
+    lassign [sink_extremes $sinks] new_earliest new_latest
+    set count [dict get $delays $name]
+    incr cells $count
+    puts $file [format "%-60s %4d pins  %d cells  earliest %.3f -> %.3f  latest %.3f -> %.3f" \
+        $name [llength $sinks] $count $earliest $new_earliest $latest $new_latest]
+}
+puts $file "gates delayed: [llength [dict keys $delays]] of [llength $gates], $cells cells"
+close $file
+puts [exec cat $report_dir/cts_gated_branches.txt]
 
 # SRAM OUTPUTS
 # An SRAM output may drive only 0.06 pF, and its net runs along the channel
