@@ -41,8 +41,10 @@ foreach sram $srams {
 # tree, three broke sign-off's clock slew limit (150 ps at the typical
 # corner) and came out up to 0.23 ns earlier once routed than estimated.
 # They are taken off for the build and each joins the nearest register
-# leaf of the root gate's tree that has room under the fanout limit, where
-# it arrives with that leaf's registers.
+# leaf that has room under the fanout limit, where it arrives with that
+# leaf's registers. The root gate's own leaves are too few for that (the
+# nearest with room lay up to 1,400 um away), so gated leaves serve too; an
+# ECO that uses a spare flop connects its clock to the leaf that it needs.
 set spare_pins {}
 foreach iterm [$root_net getITerms] {
     if {[string match spare_flop_* [[$iterm getInst] getName]]} {
@@ -214,12 +216,24 @@ foreach net [tree_nets $root_net] {
     }
 }
 
+set spare_leaves {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]]
+        && ![string match {sg13g2_*lgcp*} [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match {sg13g2_*df*} [[[$iterm getInst] getMaster] getName]]} {
+            lappend spare_leaves $net
+            break
+        }
+    }
+}
 set file [open $report_dir/cts_spare_flops.txt w]
 set spare_distances {}
 foreach pin [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $spare_pins] {
     lassign [pin_centre $pin] pin_x pin_y
     set leaf NULL
-    foreach net $leaves {
+    foreach net $spare_leaves {
         if {[load_count $net] >= 8} continue
         lassign [pin_centre [net_driver $net]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -229,11 +243,11 @@ foreach pin [lsort -command {apply {{a b} {string compare [[$a getInst] getName]
         }
     }
     if {$leaf eq "NULL"} {
-        error "no register leaf of the root gate's tree has room for [[$pin getInst] getName]/CLK"
+        error "no register leaf has room for [[$pin getInst] getName]/CLK"
     }
     $pin connect $leaf
     lappend spare_distances [microns $leaf_distance]
-    puts $file [format "%-20s on %-40s driver %6.1f um away" [[$pin getInst] getName] [$leaf getName] [microns $leaf_distance]]
+    puts $file [format "%-20s on %-50s driver %6.1f um away" [[$pin getInst] getName] [$leaf getName] [microns $leaf_distance]]
 }
 puts $file [format "spare flops: %d, farthest %.1f um from its leaf driver" [llength $spare_pins] \
     [expr {[llength $spare_distances] ? [tcl::mathfunc::max {*}$spare_distances] : 0.0}]]
