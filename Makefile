@@ -26,7 +26,7 @@ scan_inputs := $(BUILD)/3_place.odb flow/setup.tcl flow/lib.tcl flow/scan.tcl co
 cts_inputs := $(BUILD)/4_scan.odb flow/setup.tcl flow/lib.tcl flow/cts.tcl flow/mirror.tcl constraints/func.sdc
 route_inputs := $(BUILD)/5_cts.odb flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/func.sdc
 eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/setup.tcl flow/lib.tcl flow/eco.tcl \
-	flow/probe_antenna.sh constraints/func.sdc
+	flow/clock_trim.tcl flow/probe_antenna.sh constraints/func.sdc
 finish_inputs := $(BUILD)/6_eco.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
 views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl flow/handoff_sdc.tcl \
 	constraints/func.sdc constraints/shift.sdc
@@ -154,12 +154,15 @@ $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef: $(BUILD)/6_route.odb
 # Four rounds of timing repair, each on the parasitics of the one before's
 # routing, then a round of diodes at the gates that the antenna probe lists
 # on round 4's layout. A round that finds nothing to repair keeps the
-# routing.
+# routing. Rounds 1 and 2 start from a clock trim of their input, in a
+# session of its own at the slow corner.
 PROBE_THREADS ?= 8
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) ECO_ROUND=1 $(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(LOGS)/6_eco1_trim.log
 	BUILD_DIR=$(BUILD) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco1.log
 	$(call fingerprint,6_3_eco1,$(BUILD)/6_eco1.odb)
+	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(LOGS)/6_eco2_trim.log
 	BUILD_DIR=$(BUILD) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco2.log
 	$(call fingerprint,6_4_eco2,$(BUILD)/6_eco2.odb)
 	BUILD_DIR=$(BUILD) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco3.log

@@ -9,7 +9,9 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_in [dict get {1 6_route 2 6_eco1 3 6_eco2 4 6_eco3 5 6_eco4} $eco_round]
 set eco_out [dict get {1 6_eco1 2 6_eco2 3 6_eco3 4 6_eco4 5 6_eco} $eco_round]
 puts "ECO round $eco_round: $eco_in -> $eco_out"
-load_corners $build_dir/$eco_in.odb $corners
+# Rounds 1 and 2 start from the clock trim of their input (flow/clock_trim.tcl).
+set trimmed [expr {$eco_round <= 2}]
+load_corners $build_dir/[expr {$trimmed ? "${eco_in}_trim" : $eco_in}].odb $corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_wire_parasitics
@@ -52,6 +54,20 @@ proc cell_state {} {
 
 set pins_before [net_pins]
 set cells_before [cell_state]
+if {$trimmed} {
+    set file [open $build_dir/${eco_in}_trim_changes.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(cell|net|removed) (\S+)$} $line -> kind name]} {
+            error "${eco_in}_trim_changes.txt: unread line $line"
+        }
+        switch $kind {
+            cell { dict unset cells_before $name }
+            net { dict unset pins_before $name }
+        }
+    }
+    close $file
+}
 
 set stage_start [clock seconds]
 global_route -start_incremental
@@ -74,260 +90,6 @@ proc larger_in_family {cell} {
 }
 
 if {$eco_round < 5} {
-    # CLOCK TRIM
-    # The skew limit holds with OCV. The tree stage trims on estimated
-    # wires, and routing moved the skew by up to 0.1 ns from there, so
-    # rounds 1 and 2 trim again on the extracted wires. A branch whose
-    # earliest pin falls below the floor gets sg13g2_buf_1 cells in front,
-    # as high in the tree as its own latest pin allows. The slow early
-    # arrival is the late one times 0.95 / 1.05, since this session also
-    # holds the fast corner.
-    set trim_target 0.55
-    set trim_ratio [expr {0.95 / 1.05}]
-    set trim_step 0.15
-    set trim_cell sg13g2_buf_1
-    proc trim_output {inst} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                return $iterm
-            }
-        }
-        return NULL
-    }
-    proc trim_driver {net} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                return $iterm
-            }
-        }
-        error "clock trim: [$net getName] has no driver"
-    }
-    proc trim_is_sink {inst} {
-        set master [[$inst getMaster] getName]
-        return [expr {[string match {sg13g2_*df*} $master] || $master eq $::sram_cell}]
-    }
-    proc trim_extremes {iterm} {
-        global trim_late trim_memo
-        set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {[info exists trim_memo($key)]} {
-            return $trim_memo($key)
-        }
-        set inst [$iterm getInst]
-        if {[trim_is_sink $inst]} {
-            if {![info exists trim_late($key)]} {
-                set result {}
-            } else {
-                set result [list $trim_late($key) $trim_late($key)]
-            }
-        } else {
-            set output [trim_output $inst]
-            set result {}
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                foreach load [[$output getNet] getITerms] {
-                    if {$load eq $output || ![$load isInputSignal]} continue
-                    set child [trim_extremes $load]
-                    if {![llength $child]} continue
-                    if {![llength $result]} {
-                        set result $child
-                    } else {
-                        set result [list [expr {min([lindex $result 0], [lindex $child 0])}] \
-                            [expr {max([lindex $result 1], [lindex $child 1])}]]
-                    }
-                }
-            }
-        }
-        set trim_memo($key) $result
-        return $result
-    }
-    proc trim_insert {iterm count} {
-        global trim_cell trim_cells trim_log eco_round
-        set inst [$iterm getInst]
-        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            set name clock_trim_${eco_round}_[llength $trim_cells]
-            insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $pin_name] \
-                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-            # insert_buffer appends a number to both names.
-            set net [$iterm getNet]
-            $net setSigType CLOCK
-            lappend trim_cells [[[trim_driver $net] getInst] getName]
-        }
-    }
-    # A branch that still falls below the floor is trimmed where it starts
-    # if its own latest pin keeps under the latest untrimmed pin, and
-    # otherwise in each of its sub-branches; a clock pin that has too little
-    # room gets what room it has.
-    proc trim_branch {iterm floor} {
-        global trim_ratio trim_step trim_latest trim_log
-        set extremes [trim_extremes $iterm]
-        if {![llength $extremes]} return
-        lassign $extremes earliest latest
-        set need [expr {$floor - $earliest * $trim_ratio}]
-        if {$need <= 0.0} return
-        set count [expr {int(ceil($need / ($trim_step * $trim_ratio)))}]
-        set room [expr {int(floor(($trim_latest - 0.01 - $latest) / $trim_step))}]
-        set inst [$iterm getInst]
-        set name [$inst getName]/[[$iterm getMTerm] getName]
-        if {$count <= $room} {
-            trim_insert $iterm [expr {min($count, 4)}]
-            lappend trim_log [format "%-70s %d cells, earliest %.3f early, latest %.3f late" $name [expr {min($count, 4)}] \
-                [expr {$earliest * $trim_ratio}] $latest]
-            return
-        }
-        if {![trim_is_sink $inst]} {
-            set output [trim_output $inst]
-            foreach load [[$output getNet] getITerms] {
-                if {$load eq $output || ![$load isInputSignal]} continue
-                trim_branch $load $floor
-            }
-            return
-        }
-        if {$room > 0} {
-            trim_insert $iterm [expr {min($room, 4)}]
-            lappend trim_log [format "%-70s %d cells (room only), earliest %.3f early, latest %.3f late" $name \
-                [expr {min($room, 4)}] [expr {$earliest * $trim_ratio}] $latest]
-        }
-    }
-
-    set trim_cells {}
-    set trim_removed 0
-    set trim_log {}
-    if {$eco_round <= 2} {
-        set clk_net [[$block findBTerm clk] getNet]
-        set trim_root NULL
-        foreach iterm [$clk_net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-                set trim_root [$iterm getInst]
-            }
-        }
-        if {$trim_root eq "NULL"} {
-            error "clock trim: no clock gate on the clk net"
-        }
-        proc trim_measure {} {
-            global trim_late trim_memo
-            array unset trim_late
-            array unset trim_memo
-            foreach pin [all_registers -edge_triggered -clock_pins] {
-                set iterm [sta::sta_to_db_pin $pin]
-                set trim_late([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) [get_property $pin arrival_max_rise]
-            }
-        }
-        trim_measure
-        # The latest pin that no trim cell delays sets the floor.
-        proc trim_mark {net trimmed} {
-            global trim_marked
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set inst [$load getInst]
-                if {[trim_is_sink $inst]} {
-                    set trim_marked([$inst getName]/[[$load getMTerm] getName]) $trimmed
-                    continue
-                }
-                set output [trim_output $inst]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    trim_mark [$output getNet] [expr {$trimmed || [string match clock_trim_* [$inst getName]]}]
-                }
-            }
-        }
-        proc trim_untrimmed_latest {clk_net} {
-            global trim_late trim_marked
-            array unset trim_marked
-            trim_mark $clk_net 0
-            set latest 0.0
-            foreach name [array names trim_late] {
-                if {![info exists trim_marked($name)]} {
-                    error "clock trim: $name is not reached from clk"
-                }
-                if {!$trim_marked($name)} {
-                    set latest [expr {max($latest, $trim_late($name))}]
-                }
-            }
-            return $latest
-        }
-        set root_output [$trim_root findITerm GCLK]
-        set root_pin [get_pins [$trim_root getName]/GCLK]
-        set root_credit [expr {[get_property $root_pin arrival_max_rise] * (1.0 - $trim_ratio)}]
-        set trim_latest [trim_untrimmed_latest $clk_net]
-        set all_latest 0.0
-        set all_earliest 1e9
-        foreach name [array names trim_late] {
-            set all_latest [expr {max($all_latest, $trim_late($name))}]
-            set all_earliest [expr {min($all_earliest, $trim_late($name) * $trim_ratio)}]
-        }
-
-        # One cell comes off each chain whose branch ends after the latest
-        # untrimmed pin, the cell beside the branch.
-        proc trim_remove_late {} {
-            global trim_latest trim_log trim_removed
-            foreach inst [[ord::get_db_block] getInsts] {
-                if {![string match clock_trim_* [$inst getName]]} continue
-                set output [trim_output $inst]
-                set loads {}
-                foreach load [[$output getNet] getITerms] {
-                    if {$load ne $output} {
-                        lappend loads $load
-                    }
-                }
-                if {[llength $loads] != 1} continue
-                set load [lindex $loads 0]
-                if {[string match clock_trim_* [[$load getInst] getName]]} continue
-                set extremes [trim_extremes $load]
-                if {![llength $extremes] || [lindex $extremes 1] <= $trim_latest} continue
-                set input_net [[$inst findITerm A] getNet]
-                set output_net [$output getNet]
-                $load disconnect
-                [$inst findITerm A] disconnect
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output_net
-                $load connect $input_net
-                lappend trim_log [format "%-70s one cell removed, latest %.3f late" \
-                    [[$load getInst] getName]/[[$load getMTerm] getName] [lindex $extremes 1]]
-                incr trim_removed
-            }
-        }
-        if {$eco_round == 2} {
-            trim_remove_late
-        }
-
-        set root_floor [expr {$trim_latest - $root_credit - $trim_target}]
-        set free_floor [expr {$all_latest - $trim_target}]
-        foreach load [$clk_net getITerms] {
-            if {![$load isInputSignal]} continue
-            if {[$load getInst] eq $trim_root} {
-                foreach branch [[$root_output getNet] getITerms] {
-                    if {$branch eq $root_output || ![$branch isInputSignal]} continue
-                    trim_branch $branch $root_floor
-                }
-            } else {
-                trim_branch $load $free_floor
-            }
-        }
-        # The cells' delays are measured once they are in, and any branch
-        # that they put after the latest untrimmed pin loses one again.
-        trim_measure
-        trim_remove_late
-        trim_measure
-        set trimmed_latest 0.0
-        set trimmed_earliest 1e9
-        foreach name [array names trim_late] {
-            set trimmed_latest [expr {max($trimmed_latest, $trim_late($name))}]
-            set trimmed_earliest [expr {min($trimmed_earliest, $trim_late($name) * $trim_ratio)}]
-        }
-        set file [open $report_dir/${eco_out}_clock_trim.txt w]
-        puts $file [format "slow corner, extracted wires of %s, derated: earliest %.3f ns early, latest %.3f ns late,\
-            latest untrimmed %.3f ns, root gate pessimism %.3f ns" $eco_in $all_earliest $all_latest $trim_latest $root_credit]
-        puts $file [format "floor %.3f ns below the root gate, %.3f ns elsewhere (target %.2f ns)" $root_floor $free_floor $trim_target]
-        foreach line $trim_log {
-            puts $file $line
-        }
-        puts $file [format "after: earliest %.3f ns early, latest %.3f ns late, new cells without extracted wires" \
-            $trimmed_earliest $trimmed_latest]
-        puts $file "trim cells: [llength $trim_cells] added, $trim_removed removed"
-        close $file
-        puts [exec cat $report_dir/${eco_out}_clock_trim.txt]
-    }
-
     # Rounds 2 to 4 start with two changes to the structure, chosen on the paths
     # that fail on the extracted wires; sizing follows. After sizing, the
     # resizer's estimate of the nets it touched is no longer the routed one
