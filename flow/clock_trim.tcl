@@ -22,7 +22,12 @@ set block [ord::get_db_block]
 
 set trim_target 0.55
 set trim_cell sg13g2_buf_1
-set trim_step_late 0.16
+# A cell's delay depends on what it drives. In front of a branch buffer
+# on build C's routed tree one moved the branch's latest pin by 0.19 ns,
+# and the kit's slow view gives about 0.14 ns into a leaf buffer. Room is
+# counted at the larger step and need at the smaller, so that a branch is
+# trimmed lower down rather than lifted past the latest pin.
+set trim_step_late 0.20
 set trim_step_early 0.13
 
 proc pin_key {iterm} {
