@@ -27,7 +27,9 @@ cts_inputs := $(BUILD)/4_scan.odb flow/setup.tcl flow/lib.tcl flow/cts.tcl flow/
 route_inputs := $(BUILD)/5_cts.odb flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/func.sdc
 eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/setup.tcl flow/lib.tcl flow/eco.tcl \
 	flow/clock_trim.tcl flow/probe_antenna.sh constraints/func.sdc
-finish_inputs := $(BUILD)/6_eco.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
+eco_load_inputs := $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef flow/setup.tcl flow/lib.tcl \
+	flow/eco_load.tcl constraints/func.sdc
+finish_inputs := $(BUILD)/6_eco_load.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
 views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl flow/handoff_sdc.tcl \
 	constraints/func.sdc constraints/shift.sdc
 final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
@@ -86,7 +88,10 @@ $(STAMPS)/route.sha256: $(BUILD)/5_cts.odb FORCE
 $(STAMPS)/eco.sha256: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(eco_inputs),openroad -version)
 
-$(STAMPS)/finish.sha256: $(BUILD)/6_eco.odb FORCE
+$(STAMPS)/eco_load.sha256: $(BUILD)/6_eco.odb FORCE
+	$(call stamp,$(eco_load_inputs),openroad -version; klayout -v)
+
+$(STAMPS)/finish.sha256: $(BUILD)/6_eco_load.odb FORCE
 	$(call stamp,$(finish_inputs),openroad -version; klayout -v)
 
 # FINGERPRINTS
@@ -174,6 +179,13 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	BUILD_DIR=$(BUILD) ECO_ROUND=5 ANTENNA_SUMMARY=$(BUILD)/probe_eco4/summary.txt $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(LOGS)/6_eco.log
 	$(call fingerprint,6_7_eco,$@)
+
+# Drivers that the diode round put over a load or slew limit are sized up,
+# and their nets routed again.
+$(BUILD)/6_eco_load.odb: $(STAMPS)/eco_load.sha256
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_load.tcl 2>&1 | tee $(LOGS)/6_eco_load.log
+	$(call fingerprint,6_7_eco_load,$@)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)

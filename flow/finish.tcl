@@ -1,6 +1,6 @@
 source flow/lib.tcl
 file mkdir $report_dir
-load_stage $build_dir/6_eco.odb
+load_stage $build_dir/6_eco_load.odb
 report_utilization $report_dir/finish_utilization.txt
 
 # FILL
