@@ -65,8 +65,33 @@ foreach pin $violators {
 puts "Load limits: [llength $violators] pins over a limit, [llength $resized] drivers sized up,\
     [llength [load_violators]] pins over a limit after"
 
+# UNROUTED NETS
+# ECO round 1's incremental router routes the nets that change in its own
+# session. The output nets of clock trim cells that legalization did not
+# move changed in the trim's session before it, and three of them were left
+# without wires in release 1.4's build C. Every net with a driver and a
+# load but no wire has its driver reconnected, so that the router sees it.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    set driver NULL
+    set pins 0
+    foreach iterm [$net getITerms] {
+        incr pins
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    incr pins [llength [$net getBTerms]]
+    if {$driver eq "NULL" || $pins < 2} continue
+    $driver disconnect
+    $driver connect $net
+    lappend unrouted [$net getName]
+}
+puts "Unrouted nets: [llength $unrouted] [join $unrouted {, }]"
+
 # ROUTING
-if {[llength $resized]} {
+if {[llength $resized] || [llength $unrouted]} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
