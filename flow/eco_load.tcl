@@ -113,7 +113,19 @@ if {[llength $resized] || [llength $unrouted]} {
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_load_congestion.rpt
     detailed_route -output_drc $report_dir/6_eco_load_drc.rpt -droute_end_iter 30 -verbose 1
+
+    # A rerouted net can break an antenna rule again. In build C the scan
+    # input of the resized register, broadcast.operand[6], came out at a
+    # ratio of 281.7 on Metal3.
+    set rounds 0
+    while {[check_antennas -report_file $report_dir/6_eco_load_antennas.txt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -allow_congestion
+        global_connect
+        detailed_route -output_drc $report_dir/6_eco_load_drc.rpt -droute_end_iter 30 -verbose 1
+        incr rounds
+    }
 }
 puts "Antennas: [check_antennas -report_file $report_dir/6_eco_load_antennas.txt] nets over the limit"
+puts "Load limits: [llength [load_violators]] pins over a limit at the end, on the wires of 6_eco"
 check_placement -verbose -report_file_name $report_dir/6_eco_load_check.txt
 write_db $build_dir/6_eco_load.odb
