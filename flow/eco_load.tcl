@@ -69,8 +69,9 @@ puts "Load limits: [llength $violators] pins over a limit, [llength $resized] dr
 # ECO round 1's incremental router routes the nets that change in its own
 # session. The output nets of clock trim cells that legalization did not
 # move changed in the trim's session before it, and three of them were left
-# without wires in release 1.4's build C. Every net with a driver and a
-# load but no wire has its driver reconnected, so that the router sees it.
+# without wires in release 1.4's build C. The router takes a net up when a
+# cell on it moves (a reconnected pin was not enough), so the driver of
+# every net with a load but no wire is moved by one site and back.
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
@@ -84,8 +85,10 @@ foreach net [$block getNets] {
     }
     incr pins [llength [$net getBTerms]]
     if {$driver eq "NULL" || $pins < 2} continue
-    $driver disconnect
-    $driver connect $net
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [database_units 0.48]}] $y
+    $inst setLocation $x $y
     lappend unrouted [$net getName]
 }
 puts "Unrouted nets: [llength $unrouted] [join $unrouted {, }]"
@@ -127,5 +130,13 @@ if {[llength $resized] || [llength $unrouted]} {
 }
 puts "Antennas: [check_antennas -report_file $report_dir/6_eco_load_antennas.txt] nets over the limit"
 puts "Load limits: [llength [load_violators]] pins over a limit at the end, on the wires of 6_eco"
+set left 0
+foreach name $unrouted {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        puts "Unrouted nets: $name still has no wire"
+        incr left
+    }
+}
+puts "Unrouted nets: $left of [llength $unrouted] still without wire"
 check_placement -verbose -report_file_name $report_dir/6_eco_load_check.txt
 write_db $build_dir/6_eco_load.odb
