@@ -35,7 +35,7 @@ views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl 
 final_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl \
 	flow/slacks.tcl flow/report_final.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: test picture synth floorplan place scan cts route eco finish check-floorplan check-floorplan-bad \
+.PHONY: test picture synth floorplan place scan cts route eco eco-load finish check-floorplan check-floorplan-bad \
 	check-floorplan-final check-floorplan-final-bad \
 	check-scan check-scan-bad check-scan-enable-bad check-scan-toggle-bad check-clock check-clock-bad check-gds check-gds-bad check-reset-x check-reset-x-bad \
 	check-reset check-reset-bad check-mutants probe-antenna report-lanes report-lanes-bad report-spares report-spares-bad report-srams report-clock-cells report-power picture-final signoff views report-final \
@@ -54,6 +54,7 @@ scan: $(BUILD)/4_scan.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
+eco-load: $(BUILD)/6_eco_load.odb
 finish: $(BUILD)/6_final.gds
 
 # STAMPS

@@ -246,22 +246,25 @@ them.
 Spare clock
 ~~~~~~~~~~~
 
-The spare flops take their clock from the root clock gate's net
-(``broadcast.clock_regs``), so the tree builder gives them leaves like any
-register, and a fix that uses one needs no change to the tree. Tying the clock and
-joining a leaf during the ECO would not work here: the leaf clusters hold 8
-sinks, the kit's fanout limit, so a ninth load breaks the limit, and a new
-leaf buffer for it would be unbalanced against the tree.
+The spare flops are clocked like registers, so that they are timed and
+ready. Each joins the nearest register leaf of the tree that has room
+under the kit's fanout limit of 8 (``flow/cts.tcl``), and most of those
+leaves lie below unit clock gates. A fix that uses a spare flop whose leaf
+is gated by another unit's enable connects its clock to a leaf of the
+right branch. A full leaf takes no ninth load, so such a fix drives the
+flop's clock from a spare buffer of the same group, fed from a nearby net
+of that branch.
 
-The cost is the clock power of 43 more sinks on a net that runs at the full
-clock rate. The spares lie far apart, so many of them need a leaf buffer
-of their own. In the release 1.2 run (``runs/release-1.2.rst``) the root
-gate drives 431 registers through 216 tree buffers, against 388 through
-180 in release 1.1, and ``make report-power`` reads 5.607 mW in those
+Until release 1.3 the spares hung on the root clock gate's net, and the
+tree builder gave them leaves of their own. They lie far apart, so in
+release 1.2 the root gate drove 431 registers through 216 tree buffers,
+against 388 through 180 in release 1.1, and one spare hung 990 um from its
+branch buffer and made the latest pins of the tree
+(``runs/release-1.3.rst``). ``make report-power`` read 5.607 mW in those
 buffers (4.596 mW in release 1.1) and 0.253 mW in the 602 spare cells and
-ties, nearly all of it the spare flops' clock pins. Sign-off's power on
-the workload rose from 39.08 to 40.38 mW, of which about 1.26 mW is the
-spares' clock. On the workload's states the spares and ties leak 79 nW.
+ties, nearly all of it the spare flops' clock pins, about 1.26 mW of
+sign-off's 40.38 mW on the workload. On the workload's states the spares
+and ties leak 79 nW.
 
 Distance to a spare
 ~~~~~~~~~~~~~~~~~~~

@@ -127,18 +127,60 @@ check-clock-bad`` puts SRAM 0's clock pin behind eight more
 ``sg13g2_buf_1`` in a copy of the final database, and succeeds only if the
 check then fails at that pin.
 
-The tree above balances nominal arrivals and keeps the SRAM lead within
-the nominal skew limit. With OCV its worst pair is 0.758 ns, over the
-limit of 0.6 ns, a listed miss (``runs/release-1.3.rst``). The latest pins
-are the leaves below ``clknet_3_7_1_broadcast.clock_regs``, slowed by the
-wires of four SRAM taps on that net (64 ps) and of a spare flop that the
-tree builder hung 990 um from its branch buffer. The earliest are
-registers below unit clock gates, and the two share only the path to the
-root gate (0.07 ns of pessimism). A tree with a buffer for each SRAM tap
-and each spare flop and with delayed gated branches (commit 7cc0188)
-brought the worst pair to 0.659 ns and the latest pin from 2.698 to
-2.638 ns, but its spare flop buffers broke sign-off's clock slew limit at
-the typical corner.
+Skew with OCV
+~~~~~~~~~~~~~
+
+Because the skew limit holds with OCV, the tree is trimmed to a floor: no
+clock pin may arrive, early, before the latest pin's late arrival less the
+root gate's pessimism less a target under 0.6 ns. Release 1.3's tree was
+balanced on nominal arrivals and read 0.758 ns (``runs/release-1.3.rst``).
+Four steps bring it under the limit:
+
+* Each SRAM tap drives the run to its channel through a ``sg13g2_buf_8``
+  of its own beside the tap's driver. The wires of four SRAMs on one net
+  had made its registers the latest of the tree (64 ps).
+* The spare flops are taken off before the tree is built, and each then
+  joins the nearest register leaf with room under the fanout limit. Left
+  to the tree builder, one hung 990 um from its branch buffer and made the
+  latest pins, and on buffers of their own (commit 7cc0188) three broke
+  sign-off's clock slew limit. The root gate's own leaves were too few
+  (the nearest with room lay up to 1,396 um away), so gated leaves take
+  spares too. An ECO that uses a spare flop connects its clock to the leaf
+  that it needs.
+* Unit clock gates whose earliest pin lies below the floor at a target of
+  0.50 ns get ``sg13g2_buf_2`` cells before their clock input, as many as
+  keep their own latest pin under the tree's latest.
+* ``flow/clock_trim.tcl`` trims again before ECO rounds 1 and 2, on the
+  extracted wires of the round's input, with a target of 0.55 ns, because
+  routing moved the skew by up to 0.1 ns from the tree stage's estimate. A
+  branch below the floor gets ``sg13g2_buf_1`` cells in front, at the
+  highest point where its own latest pin stays under the latest untrimmed
+  pin, and a cell that puts a branch after that pin is taken off again.
+  The session holds the slow corner alone, as ``make check-clock`` does:
+  OpenSTA derates slews too, so the early arrival is not the late one
+  times 0.95 / 1.05 (SRAM 0 read 1.790 ns early against 1.849 ns by that
+  ratio). The ECO round then legalizes the new cells and routes the nets
+  whose pins changed, from the list that the trim writes.
+
+The SRAMs keep their taps by the nominal lead above, and the trim lifts
+any that falls below the floor.
+
+On release 1.4's final layout (``runs/release-1.4.rst``) ``make
+check-clock`` reads:
+
+======= ========= ==========
+corner  insertion worst pair
+        (ns)      (ns)
+======= ========= ==========
+slow    2.490     0.547
+typical 1.614     0.366
+fast    1.110     0.251
+======= ========= ==========
+
+At the slow corner the earliest pin is SRAM 1's, and the two pins of the
+worst pair share only the path to the root gate (0.071 ns of pessimism).
+The tree stage delayed four gated branches, and the trim added five
+``sg13g2_buf_1`` before ECO round 1 and none before round 2.
 
 SRAM pins
 ---------
@@ -225,6 +267,8 @@ A round only estimates the wires of the nets it changes: in the run of
 commit 1c57c5e round 1 ended at +0.001 ns of setup in its own estimate and
 at -0.208 ns once routed and extracted, so the next round starts from the
 extracted wires. A round that finds nothing to repair keeps the routing.
+Rounds 1 and 2 start from the clock trim of their input (Clock tree, Skew
+with OCV).
 
 Each timing round, in this order:
 
@@ -244,6 +288,23 @@ Each timing round, in this order:
   ``sg13g2_nor4_1`` to ``sg13g2_nor4_2``. The margin is there because a
   450 um net of a ``sg13g2_nor4_1`` went from under the limit to 2.77 ns
   when the ECO routed other nets beside it (coupling 30 to 49 fF).
+
+A last stage (``flow/eco_load.tcl``, ``make eco-load``) follows the diode
+round on its extracted wires. A diode counts as load, and in release 1.4's
+build C the one on ``broadcast.operand[8]`` put its register at 300.5 fF
+against 300, so the driver of every pin over a load or slew limit is
+sized up within its family. Every other cell stays locked while the stage
+legalizes, the nets of the changed cells are routed again, and antennas
+are repaired as in the rounds (the resized register's scan input, a
+broadcast net, came out at a ratio of 281.7 on Metal3 before they were).
+
+The stage also routes every net that has a driver and a load but no wire.
+Three output nets of clock trim cells were left so in build C. Round 1's
+incremental router routes the nets that change in its own session, and
+those of a cell that moves, while the trim had made these nets in the
+session before and legalization left their cells in place. Reconnecting
+the driver did not bring such a net to the router, so the stage moves the
+driver by one site and back.
 
 Repair works on four corners, the kit's slow and fast views and the flow
 scripts' platform copies of the cell views that sign-off reads

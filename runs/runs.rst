@@ -64,6 +64,10 @@ release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0     
 1.3 OCV tree, build Y, ECO 4   7cc0188 ECO       +0.011   0.00     0.031  0        0    -          ``release-1.3.rst``
 1.3 build X, kit view          6e2e4b8 route     -0.140   -1.71    -0.063 0        0    -          ``release-1.3.rst``
 1.3 release (build X)          5bf362b sign-off  +0.157   0.00     0.061  0        0    848,408    ``release-1.3.rst``
+1.4 build C, kit view          84c7e79 CTS       +0.248   0.00     0.038  -        -    -          ``release-1.4.rst``
+1.4 build C, kit view          84c7e79 GRT       -0.382   -10.07   -0.042 0        -    -          ``release-1.4.rst``
+1.4 build C, kit view          84c7e79 route     -0.224   -2.86    -0.011 0        0    -          ``release-1.4.rst``
+1.4 build C, kit view, ECO 4   e05ee97 ECO       +0.015   0.00     0.032  0        0    -          ``release-1.4.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the

@@ -13,37 +13,35 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
 ![Routed block](runs/final.png)
 
-The picture (`make picture-final`) shows the release 1.2 and 1.3 layout, with the
+The picture (`make picture-final`) shows the layout of the release 1.4
+candidate (build C), with the
 units in separate colours and the fill in grey: the SRAM stack in three
 facing pairs on the east side, the lanes, solver and mechanics west of it,
 and the stream pins on the west edge.
 
 ## Status
 
-Release 1.3 is commit 5bf362b (`runs/release-1.3.rst`). Its layout is
-release 1.2's: no input of a layout stage changed, and its clean build
-equals release 1.2's figures at every stage. It holds the block to three
-checks that were weaker than the requirements. `make check-floorplan-final`
-holds the final layout to the keep-outs, the wire layers and eight stitched
-chains, and `make check-floorplan` holds the flow setting to eight chains
-in CI. The limits' planned size is now 31,000 cells. `make check-clock`
-reads insertion and skew with the constraints' OCV derates, less the common
-path pessimism: insertion is 2.698 ns (limit 2.7) and the worst pair of
-clock pins 0.758 ns, over the 0.6 ns limit, a listed miss
-(`signoff/pending`, row `clock_skew_ocv`). One tree built for OCV (commit
-7cc0188) read 2.638 and 0.659 ns but broke sign-off's clock slew limit, so
-the release keeps release 1.2's tree. The release run is a clean clone of
-commit 6e2e4b8 with an empty build folder, built in a minimal environment
-at the pinned 8 threads (build X), then `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit 5bf362b on that build folder, where no stage ran
-again. It ended in `SIGNOFF PASS mme: 29 passed` with its record equal to
-release 1.2's, and every project check and negative run passed but
-`check-clock`, which fails on the listed skew, so `make signoff` exits
-with an error. The figures below are from that run.
+Release 1.3, commit 5bf362b (`runs/release-1.3.rst`), is the signed-off
+release, and the figures below are from its release run unless a row says
+otherwise. Its layout is release 1.2's. It ended in `SIGNOFF PASS mme: 29
+passed`, and `make check-clock` fails on its skew with OCV, 0.758 ns
+against 0.6 ns at the slow corner.
+
+The flow at the head of this repository (commit 3565af3 and the documents
+after it) is the release 1.4 candidate (`runs/release-1.4.rst`). It meets
+the skew limit with OCV: on its clean build (build C) `make check-clock`
+reads {{CC_FINAL}}. The tree stage gives each SRAM tap a buffer of its own,
+delays the earliest gated branches and hangs the spare flops on the
+nearest register leaf with room, and a clock trim on the extracted wires
+starts ECO rounds 1 and 2. Its sign-off fails: three output nets of trim
+cells are left without wires, so sign-off's parasitics check fails on
+them (listed in `signoff/pending`, row `mme:parasitics`, so that `make
+signoff` at the head ends in SIGNOFF OPEN). {{CAND_SIGNOFF}}
 
 Earlier releases stay buildable from their commits, each by `git checkout`
 and `make signoff` in an empty build folder at 8 threads:
 
+* release 1.3, commit 5bf362b;
 * release 1.2, commit 56cd2df;
 * release 1.1, commit cbd232a (`runs/release-1.1.rst`). Start make with a
   minimal environment, as `.ci/run` does (for example `env -i PATH="$PATH"
@@ -79,7 +77,8 @@ Closed:
   drop (0.23%);
 * clocks, constraints and exceptions in both modes; clock insertion with
   OCV at every corner, and skew with OCV at the typical and fast corners,
-  by `make check-clock`;
+  by `make check-clock` (the candidate at the head meets skew at every
+  corner too);
 * the floorplan, keep-outs, pin sides, SRAM orientation, routing layers and
   eight scan chains on the placed and on the final layout (`make
   check-floorplan`, `make check-floorplan-final`);
@@ -100,15 +99,14 @@ Closed:
 
 Open and known weaknesses:
 
-* the clock skew with OCV at the slow corner: 0.758 ns against 0.6 ns,
-  between a register below a unit clock gate and a leaf slowed by SRAM
-  tap wires and a spare flop's wire (`doc/implementation.rst`, Clock
-  tree); `make signoff` fails for `check-clock` alone; insertion with OCV
-  is 2.698 ns, 2 ps under its limit;
+* release 1.3's clock skew with OCV at the slow corner, 0.758 ns against
+  0.6 ns (`signoff/pending`, row `clock_skew_ocv`), which the candidate at
+  the head meets; the candidate's sign-off fails on three unrouted trim
+  nets (row `mme:parasitics`, `runs/release-1.4.rst`);
 * the third surviving mutant (`predictor_finish` machine bit) is
-  equivalent only under a timing lemma that PDR left undecided after 90
-  minutes (`doc/verification.rst`); `make check-mutants` was not run for
-  this release;
+  equivalent only under a timing lemma that PDR left undecided
+  (`doc/verification.rst`); `make check-mutants` fails for it alone (at
+  this release: 1,200 s, frame 39, on the unchanged RTL);
 * the lane array is not placed in its own region: three region layouts
   lost timing and overflowed global routing (`runs/lane-region.rst`);
 * the timing models' clock-to-output arcs are nominal and must be derated
@@ -117,9 +115,14 @@ Open and known weaknesses:
   check-views`, and the chip must time `rst_n` with a max delay that
   ignores clock latency (`doc/integration.rst`); the LEF's antenna figures
   leave out the block's own wire from each pin;
-* the spare flops all hang under the root clock gate; a fix that uses a
-  spare must first clear its dont_touch; the distance rule comes from
-  placement estimates on release 1.1's slack (`doc/floorplan.rst`);
+* at the head, most spare flops hang on gated leaves, so a fix that uses one of them
+  for another unit must move its clock to a leaf of that unit's branch; a
+  fix that uses a spare must first clear its dont_touch; the distance rule
+  comes from placement estimates on release 1.1's slack
+  (`doc/floorplan.rst`);
+* at the head, the clock trim lifts branches by whole `sg13g2_buf_1` cells, counted at
+  0.20 ns late and 0.13 ns early a cell; the ECO rounds after round 2 do
+  not trim, and only the final `make check-clock` reads their effect;
 * the flow's scripts were read, not tested, for unordered iteration, and
   the environment was varied only on the tree stage;
 * the shift-mode scan port budgets are the project's choice, not the
@@ -170,7 +173,7 @@ Open and known weaknesses:
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement and the back-end stages |
-| `signoff/` | sign-off configuration, the locked limits, and `pending` with the one open item (`clock_skew_ocv`) |
+| `signoff/` | sign-off configuration, the locked limits, and `pending` with the open items (`clock_skew_ocv`, `mme:parasitics`) |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -189,7 +192,7 @@ with ABC and Z3.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: the model's self-checks, the generated cases against their generator, the four-state reset run, the reset bench (`make check-reset`), each with its negative run, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan place scan cts route eco finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in four timing rounds and a diode round, `6_eco1` to `6_eco4` and `6_eco`) |
+| `make synth floorplan place scan cts route eco eco-load finish` | the flow stage by stage to `build/mme/6_final.gds`; each stage saves its database in `build/mme/` (the ECO in four timing rounds, the first two after a clock trim, and a diode round, `6_eco1` to `6_eco4` and `6_eco`; then the load limits after the diodes, `6_eco_load`) |
 | `make signoff` | the flow to GDS, the whole `signoff run signoff/mme.toml`, then the project's checks: floorplan on the placed and on the final layout, scan flush with its two negative runs on the scan enable, clock insertion and skew with OCV, TopMetal2, four-state reset, the reset bench, the hand-off views read back and their pins, each with its negative run, the build-comparison negative run, the spare-cell report and its negative run, and the antenna probe; it refuses `--record` and `--release` at another thread count than the pinned 8 |
 | `make compare-builds OTHER=DIR` | compares this build with the build in `DIR` stage by stage (sorted DEF sections of every stage's database, the synthesized netlist, the routed SPEF and the antenna list) and by every sign-off figure; `make compare-builds-bad` must see it reject one moved cell |
 | `make report-spares` | the spare cells of the final database (or `SPARES_DB`) by kind, with every location and the largest distance from a register to a spare of each kind, in `build/mme/reports/spares.txt`; it fails on a database without spares, and `make report-spares-bad` must see that on the placed database |
