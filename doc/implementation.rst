@@ -165,14 +165,14 @@ Four steps bring it under the limit:
 The SRAMs keep their taps by the nominal lead above, and the trim lifts
 any that falls below the floor.
 
-On release 1.4's final layout (``runs/release-1.4.rst``) ``make
+On the release 1.4 candidate's final layout (``runs/release-1.4.rst``) ``make
 check-clock`` reads:
 
 ======= ========= ==========
 corner  insertion worst pair
         (ns)      (ns)
 ======= ========= ==========
-slow    2.490     0.547
+slow    2.489     0.546
 typical 1.614     0.366
 fast    1.110     0.251
 ======= ========= ==========
@@ -298,13 +298,15 @@ legalizes, the nets of the changed cells are routed again, and antennas
 are repaired as in the rounds (the resized register's scan input, a
 broadcast net, came out at a ratio of 281.7 on Metal3 before they were).
 
-The stage also routes every net that has a driver and a load but no wire.
-Three output nets of clock trim cells were left so in build C. Round 1's
-incremental router routes the nets that change in its own session, and
-those of a cell that moves, while the trim had made these nets in the
-session before and legalization left their cells in place. Reconnecting
-the driver did not bring such a net to the router, so the stage moves the
-driver by one site and back.
+The stage also tries to route every net that has a driver and a load but
+no wire, and lists those that stay so. Three output nets of clock trim
+cells were left without wires in build C. Round 1's incremental router
+routes the nets that change in its own session, and those of a cell that
+moves, while the trim had made these nets in the session before and
+legalization left their cells in place. Neither reconnecting the driver
+nor moving it by one site and back brought them to the router in the load
+stage, so they are still open in the release 1.4 candidate
+(``signoff/pending``).
 
 Repair works on four corners, the kit's slow and fast views and the flow
 scripts' platform copies of the cell views that sign-off reads

@@ -69,9 +69,10 @@ puts "Load limits: [llength $violators] pins over a limit, [llength $resized] dr
 # ECO round 1's incremental router routes the nets that change in its own
 # session. The output nets of clock trim cells that legalization did not
 # move changed in the trim's session before it, and three of them were left
-# without wires in release 1.4's build C. The router takes a net up when a
-# cell on it moves (a reconnected pin was not enough), so the driver of
-# every net with a load but no wire is moved by one site and back.
+# without wires in release 1.4's build C. Round 1 did route the two whose
+# cells legalization moved, so the driver of every net with a load but no
+# wire is moved by one site and back. In build C that left the three nets
+# unrouted too (as did reconnecting the driver), and the stage lists them.
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue

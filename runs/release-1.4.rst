@@ -99,8 +99,8 @@ At the tree stage, before its SRAM taps and gated branches were set, the
 latest register read 2.477 ns on estimated wires, against 2.581 ns for
 release 1.3's tree script on the same placement (a run of commit ee792ac
 whose tree stage failed after that measurement, because its script file
-was replaced while it ran). The SRAMs now give the
-earliest pins; the gated branches are lifted above them.
+was replaced while it ran). The SRAMs now give the earliest pins, and the
+gated branches are lifted above them.
 
 First sign-off of build C
 -------------------------
@@ -118,18 +118,110 @@ The three nets are the outputs of trim cells that legalization in ECO
 round 1 left in place, which that round's incremental router never took
 up. The load came from the diode that round 5 put on the broadcast net of
 operand bit 8 for a gate that the antenna probe listed. The new load stage
-(commit 9a8460e and the three after it) fixes both. Its first version only
-sized the register (the nets stayed unrouted, and the register's rerouted
-scan input broke the antenna rule at 281.7), and both runs were stopped
-after those checks; the released version moves the unrouted nets' drivers
-to bring them to the router and repairs antennas after its route.
+(commit 9a8460e and the three after it) fixes the load. Its first two
+versions sized the register and reconnected the unrouted nets' drivers;
+the nets stayed unrouted, and the register's rerouted scan input broke
+the antenna rule at 281.7, and that sign-off was stopped after those
+checks. The version of commit 3565af3 repairs antennas after its route
+and moves the unrouted nets' drivers by a site and back, which did not
+route them either.
 
-Release run
------------
+Sign-off of the candidate
+-------------------------
 
-{{RELEASE_RUN}}
+Build C is a clean clone of commit 651234c with an empty build folder,
+started with ``env -i`` and the kit and flow paths and an empty home, at 8
+threads. Its first tree, with the spares on the root gate's leaves only,
+was stopped in routing; the clone was brought forward to 84c7e79 for the
+tree stage again, to 30828a2, 9b6403f and e05ee97 for the ECO (the first
+two ECO runs were stopped, above), and its folder was then copied for
+each version of the load stage, so that every stage ran on the inputs that
+commit 3565af3 gives it: synthesis to scan at
+651234c, tree and routing at 84c7e79, the ECO at e05ee97 and the load
+stage and finish at 3565af3, none of which changes an earlier stage's
+inputs. ``make signoff SIGNOFF_ARGS=--record`` then ran on the copy at
+3565af3. Its sign-off, as far as it had run when this record was
+written::
+
+    PASS  lock         3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  electrical   19 of 19 items passed
+    FAIL  parasitics   0 of 3 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    FAIL  routing      5 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  lvs          9 of 10 items passed
+    PASS  rtl          7 of 7 items passed
+
+Its DRC, ``goals`` and record steps were still running when this record
+was written, and the record it writes (``runs/signoff.csv``) is not
+committed. In sign-off's timing view the slow corner's setup slack is
++0.149 ns and hold +0.226 ns, and the fast corner's hold +0.059 ns
+(function mode, from the check's own tables).
+
+The three failing checks name the same three nets::
+
+    FAIL  routing      5 of 6 items passed
+            fail opens: 3 of 47855 signal nets open: clock_trim_1_net17418 (clkbuf_leaf_19_broadcast.clock/A
+                 on Metal1 at 1165.520 164.222 um does not reach clock_trim_1_217419/X), ...
+    FAIL  lvs          9 of 10 items passed
+            fail opens: 3 opens: clock_trim_1_net17418 is in 2 pieces, ...
+
+Each is a trim cell's output to the one buffer that it drives, 2 to 4 um
+long. ECO round 1's incremental router routes the nets that change in its
+own session and those of cells that move there; these three were made in
+the trim's session, and legalization left their cells in place. Neither
+reconnecting their drivers nor moving them by a site and back in the load
+stage brought them to the router. The nets are listed in
+``signoff/pending``; the fix belongs in the hand-over from the trim to
+round 1.
+
+``make check-clock`` on this layout is in the table above. The load
+stage's log::
+
+    Load limits: broadcast.operand\[8\]_reg sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
+    Load limits: 1 pins over a limit, 1 drivers sized up, 0 pins over a limit after
+    Unrouted nets: 3 clock_trim_1_net17420, clock_trim_1_net17419, clock_trim_1_net17418
+    Antennas: 0 nets over the limit
+    Unrouted nets: 3 of 3 still without wire
+
+The flow's own final report (kit's Liberty) after the ECO reads slow setup
++0.015 ns and fast hold +0.032 ns (``6_eco4``).
 
 Not run or not met
 ------------------
 
-{{NOT_RUN}}
+* Sign-off's parasitics, routing and LVS checks, on the three open trim
+  nets (``signoff/pending``); so the candidate is not released.
+* Of the project checks that ``make signoff`` runs after sign-off, these
+  ran on the candidate's final layout by this record, outside that loop:
+  ``check-clock`` (all three corners pass, above), ``check-floorplan-final``
+  (39 passed), ``check-floorplan-final-bad``, and ``report-spares`` (430
+  spares, every register within 209.4 um of one of each kind). The rest of
+  the loop (scan flush, reset runs, views, antenna probe and the other
+  negative runs) had not run.
+* ``signoff run --release``, a second clean build for ``make
+  compare-builds``, and ``make views`` on the candidate.
+* ``make check-mutants`` ran once, on the RTL of commit ee792ac, which the
+  candidate does not change: ``older_reset`` and ``slot_machine_reset``
+  proved, the negative run ``older_stuck`` failed as it must, and
+  ``predictor_finish``'s lemma was undecided after 1,200 s (frame 39), so
+  the target failed, as listed since release 1.0.

@@ -30,13 +30,19 @@ against 0.6 ns at the slow corner.
 The flow at the head of this repository (commit 3565af3 and the documents
 after it) is the release 1.4 candidate (`runs/release-1.4.rst`). It meets
 the skew limit with OCV: on its clean build (build C) `make check-clock`
-reads {{CC_FINAL}}. The tree stage gives each SRAM tap a buffer of its own,
+reads insertion 2.489 ns and a worst pair of clock pins of 0.546 ns at
+the slow corner (typical 1.614 and 0.366 ns, fast 1.110 and 0.251 ns),
+against 2.7 and 0.6 ns. The tree stage gives each SRAM tap a buffer of its own,
 delays the earliest gated branches and hangs the spare flops on the
 nearest register leaf with room, and a clock trim on the extracted wires
 starts ECO rounds 1 and 2. Its sign-off fails: three output nets of trim
-cells are left without wires, so sign-off's parasitics check fails on
-them (listed in `signoff/pending`, row `mme:parasitics`, so that `make
-signoff` at the head ends in SIGNOFF OPEN). {{CAND_SIGNOFF}}
+cells are left without wires, and sign-off's parasitics, routing and LVS
+checks fail on them, and on nothing else. They are listed in
+`signoff/pending` (rows `mme:parasitics`, `mme:routing`, `mme:lvs`), so
+that sign-off of that layout counts them as listed misses; it has not been
+run with those rows. Its other sign-off checks that had run when this was
+written pass (24, DRC still running), with slow setup +0.149 ns and fast
+hold +0.059 ns in sign-off's view.
 
 Earlier releases stay buildable from their commits, each by `git checkout`
 and `make signoff` in an empty build folder at 8 threads:
@@ -142,9 +148,9 @@ Open and known weaknesses:
 | standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), 1.15 times the limit's 31,000 against sign-off's bar of 1.5; planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
 | utilization at the start | 53% | 53.0% at the floorplan, 59.3% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew, with OCV | <= 2.7 ns, <= 0.6 ns at the slow corner | slow 2.698 ns, 0.758 ns (miss); typical 1.746, 0.507; fast 1.214, 0.380 | `make check-clock` |
+| clock insertion, skew, with OCV | <= 2.7 ns, <= 0.6 ns at the slow corner | release 1.3: slow 2.698 ns, 0.758 ns (miss); typical 1.746, 0.507; fast 1.214, 0.380. Candidate (build C): slow 2.489, 0.546; typical 1.614, 0.366; fast 1.110, 0.251 | `make check-clock`, `runs/release-1.4.rst` |
 | static IR drop | <= 3% per rail | 0.23% | `runs/release-1.3.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record equal to release 1.2's; `make signoff` fails for `check-clock` alone (skew with OCV) | `runs/release-1.3.rst` |
+| sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS, 29 checks, record equal to release 1.2's; `make signoff` fails for `check-clock` alone (skew with OCV). Candidate: parasitics, routing and LVS fail on three open trim nets | `runs/release-1.3.rst`, `runs/release-1.4.rst` |
 
 ## Hand-off views
 
