@@ -206,6 +206,10 @@ stage's log::
 The flow's own final report (kit's Liberty) after the ECO reads slow setup
 +0.015 ns and fast hold +0.032 ns (``6_eco4``).
 
+Commit 4deca5c changes the load stage's comments only. The script is an
+input of that stage, so a build at the head runs the load stage and the
+finish again on build C's ECO database.
+
 Not run or not met
 ------------------
 
