@@ -140,9 +140,10 @@ commit 3565af3 gives it: synthesis to scan at
 651234c, tree and routing at 84c7e79, the ECO at e05ee97 and the load
 stage and finish at 3565af3, none of which changes an earlier stage's
 inputs. ``make signoff SIGNOFF_ARGS=--record`` then ran on the copy at
-3565af3. Its sign-off, as far as it had run when this record was
-written::
+3565af3. Its sign-off::
 
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed
     PASS  design       14 of 14 items passed
     PASS  size         2 of 2 items passed
@@ -170,12 +171,17 @@ written::
     PASS  mutants      2 of 2 items passed
     FAIL  lvs          9 of 10 items passed
     PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mme (not signed off): 26 passed; failed: routing, lvs, parasitics; not applicable: frozen, rebuilt, levels, faults, record
 
-Its DRC, ``goals`` and record steps were still running when this record
-was written, and the record it writes (``runs/signoff.csv``) is not
-committed. In sign-off's timing view the slow corner's setup slack is
-+0.149 ns and hold +0.226 ns, and the fast corner's hold +0.059 ns
-(function mode, from the check's own tables).
+In sign-off's view the slow corner's setup slack is +0.149 ns and the fast
+corner's hold +0.059 ns; the workload's power is 39.56 mW (release 1.3:
+40.38 mW), the cell area 840,030 um2. The record that ``--record`` wrote
+is not committed, because the layout is not signed off.
 
 The three failing checks name the same three nets::
 
@@ -216,12 +222,14 @@ Not run or not met
 * Sign-off's parasitics, routing and LVS checks, on the three open trim
   nets (``signoff/pending``); so the candidate is not released.
 * Of the project checks that ``make signoff`` runs after sign-off, these
-  ran on the candidate's final layout by this record, outside that loop:
+  ran on the candidate's final layout by this record, by hand or in that
+  loop (which then went on with the scan flush):
   ``check-clock`` (all three corners pass, above), ``check-floorplan-final``
   (39 passed), ``check-floorplan-final-bad``, and ``report-spares`` (430
-  spares, every register within 209.4 um of one of each kind). The rest of
-  the loop (scan flush, reset runs, views, antenna probe and the other
-  negative runs) had not run.
+  spares, every register within 209.4 um of one of each kind), and in the
+  loop ``check-floorplan`` and ``check-floorplan-bad``. The rest of the
+  loop (scan flush, reset runs, views, antenna probe and the other
+  negative runs) had not finished.
 * ``signoff run --release``, a second clean build for ``make
   compare-builds``, and ``make views`` on the candidate.
 * ``make check-mutants`` ran once, on the RTL of commit ee792ac, which the

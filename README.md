@@ -40,9 +40,9 @@ cells are left without wires, and sign-off's parasitics, routing and LVS
 checks fail on them, and on nothing else. They are listed in
 `signoff/pending` (rows `mme:parasitics`, `mme:routing`, `mme:lvs`), so
 that sign-off of that layout counts them as listed misses; it has not been
-run with those rows. Its other sign-off checks that had run when this was
-written pass (24, DRC still running), with slow setup +0.149 ns and fast
-hold +0.059 ns in sign-off's view.
+run with those rows. Its sign-off ended in `SIGNOFF FAIL mme (not signed
+off): 26 passed; failed: routing, lvs, parasitics`, with slow setup
++0.149 ns, fast hold +0.059 ns and 39.56 mW in sign-off's view.
 
 Earlier releases stay buildable from their commits, each by `git checkout`
 and `make signoff` in an empty build folder at 8 threads:
