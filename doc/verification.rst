@@ -697,9 +697,10 @@ We number the edges after a reset from the first edge that samples
 ``rst_n`` high, which is edge 1. By :doc:`interface` (Reset) the synchronized
 reset is released at edge 2, strobes count from edge 3, ``s_axis_tready`` is
 low up to and including edge 3, and the first beat can transfer at edge 4.
-With no step in flight the ingress takes a beat every cycle (:doc:`spec`,
-Acceptance), so the bench expects the beat that it offers in the first cycle
-after ``rst_n`` rises to transfer at edge 4 exactly.
+A beat outside a packet is taken at the second edge at which it is offered
+(:doc:`spec`, Acceptance), and the beat that the bench offers in the first
+cycle after ``rst_n`` rises has been offered since before edge 3, so the
+bench expects it to transfer at edge 4 exactly.
 
 Reset cases
 ~~~~~~~~~~~
