@@ -26,9 +26,9 @@ scan_inputs := $(BUILD)/3_place.odb flow/setup.tcl flow/lib.tcl flow/scan.tcl co
 cts_inputs := $(BUILD)/4_scan.odb flow/setup.tcl flow/lib.tcl flow/cts.tcl flow/mirror.tcl constraints/func.sdc
 route_inputs := $(BUILD)/5_cts.odb flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/func.sdc
 eco_inputs := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/setup.tcl flow/lib.tcl flow/eco.tcl \
-	flow/clock_trim.tcl flow/probe_antenna.sh constraints/func.sdc
+	flow/clock_trim.tcl flow/wires.tcl flow/probe_antenna.sh constraints/func.sdc
 eco_load_inputs := $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef flow/setup.tcl flow/lib.tcl \
-	flow/eco_load.tcl constraints/func.sdc
+	flow/eco_load.tcl flow/wires.tcl constraints/func.sdc
 finish_inputs := $(BUILD)/6_eco_load.odb flow/setup.tcl flow/lib.tcl flow/finish.tcl
 views_inputs := $(BUILD)/6_final.odb flow/setup.tcl flow/lib.tcl flow/views.tcl flow/handoff_sdc.tcl \
 	constraints/func.sdc constraints/shift.sdc

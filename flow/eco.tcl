@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/wires.tcl
 file mkdir $report_dir
 set corners $repair_corners
 # The ECO runs in rounds: round 1 on the routing stage's database, each
@@ -54,6 +55,7 @@ proc cell_state {} {
 
 set pins_before [net_pins]
 set cells_before [cell_state]
+set trim_nets {}
 if {$trimmed} {
     set file [open $build_dir/${eco_in}_trim_changes.txt]
     foreach line [split [string trim [read $file]] \n] {
@@ -63,7 +65,10 @@ if {$trimmed} {
         }
         switch $kind {
             cell { dict unset cells_before $name }
-            net { dict unset pins_before $name }
+            net {
+                dict unset pins_before $name
+                lappend trim_nets $name
+            }
         }
     }
     close $file
@@ -376,6 +381,44 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: $changed_cells new or resized cells, [dict size $touched] nets touched, $destroyed wires removed"
+
+# TRIM NETS
+# The incremental router takes up a net that is made in this session, or
+# one whose pins move to another GCell here, and not a net that an earlier
+# session made without a route. The trim makes and changes its nets in a
+# session of its own, so each of them is made again here, with the same
+# name, type, rule and pins.
+set remade 0
+foreach name [lsort -unique $trim_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set keep [$net isDoNotTouch]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    $net setDoNotTouch $keep
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
+    incr remade
+}
+puts "ECO: $remade nets of the clock trim made again for the router"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_out}_congestion.rpt
 puts "ECO repair: [expr {[clock seconds] - $stage_start}] s"
 
@@ -399,6 +442,7 @@ if {$changed_cells || [dict size $touched]} {
 }
 puts "Antennas: [check_antennas -report_file $report_dir/${eco_out}_antennas.txt] nets over the limit"
 check_placement -verbose -report_file_name $report_dir/${eco_out}_check.txt
+require_wires "ECO round $eco_round"
 
 write_db $build_dir/$eco_out.odb
 

@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/wires.tcl
 file mkdir $report_dir
 set corners $repair_corners
 load_corners $build_dir/6_eco.odb $corners
@@ -65,37 +66,8 @@ foreach pin $violators {
 puts "Load limits: [llength $violators] pins over a limit, [llength $resized] drivers sized up,\
     [llength [load_violators]] pins over a limit after"
 
-# UNROUTED NETS
-# ECO round 1's incremental router routes the nets that change in its own
-# session. The output nets of clock trim cells that legalization did not
-# move changed in the trim's session before it, and three of them were left
-# without wires in release 1.4's build C. Round 1 did route the two whose
-# cells legalization moved, so the driver of every net with a load but no
-# wire is moved by one site and back. In build C that left the three nets
-# unrouted too (as did reconnecting the driver), and the stage lists them.
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
-    set driver NULL
-    set pins 0
-    foreach iterm [$net getITerms] {
-        incr pins
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    incr pins [llength [$net getBTerms]]
-    if {$driver eq "NULL" || $pins < 2} continue
-    set inst [$driver getInst]
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + [database_units 0.48]}] $y
-    $inst setLocation $x $y
-    lappend unrouted [$net getName]
-}
-puts "Unrouted nets: [llength $unrouted] [join $unrouted {, }]"
-
 # ROUTING
-if {[llength $resized] || [llength $unrouted]} {
+if {[llength $resized]} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
@@ -131,13 +103,6 @@ if {[llength $resized] || [llength $unrouted]} {
 }
 puts "Antennas: [check_antennas -report_file $report_dir/6_eco_load_antennas.txt] nets over the limit"
 puts "Load limits: [llength [load_violators]] pins over a limit at the end, on the wires of 6_eco"
-set left 0
-foreach name $unrouted {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-        puts "Unrouted nets: $name still has no wire"
-        incr left
-    }
-}
-puts "Unrouted nets: $left of [llength $unrouted] still without wire"
 check_placement -verbose -report_file_name $report_dir/6_eco_load_check.txt
+require_wires "ECO load stage"
 write_db $build_dir/6_eco_load.odb
