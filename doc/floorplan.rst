@@ -291,8 +291,8 @@ of 2.625 ns. A patch through an ``a21oi_1`` then fits in a lower-quartile
 path up to (0.983 - 0.232) / 0.00271 = 277 um from the register, and we
 hold every register to 250 um from a spare of each kind, a tenth less for
 routing detours. At the median slack the same patch reaches 880 um. The
-grid gives a largest distance of 211.3 um (centre to centre, Manhattan)
-after the clock tree.
+grid gives a largest distance of 209.4 um (centre to centre, Manhattan) on
+release 1.4's final layout (``make report-spares``).
 
 ``make report-spares`` reads ``6_final.odb`` or ``SPARES_DB`` and writes
 ``reports/spares.txt``: each kind with its count and the largest distance

@@ -159,28 +159,34 @@ Four steps bring it under the limit:
   The session holds the slow corner alone, as ``make check-clock`` does:
   OpenSTA derates slews too, so the early arrival is not the late one
   times 0.95 / 1.05 (SRAM 0 read 1.790 ns early against 1.849 ns by that
-  ratio). The ECO round then legalizes the new cells and routes the nets
-  whose pins changed, from the list that the trim writes.
+  ratio). The trim writes a list of the cells and nets that it made or
+  changed. The ECO round legalizes those cells and makes each listed net
+  again in its own session, with the same name, type and pins, because
+  its incremental router takes up only a net made in that session or one
+  whose pins move to another GCell there, and routes them with the nets
+  that it changed itself. Each ECO round and the load stage stop the flow
+  on a net with two or more pins and no wire (``flow/wires.tcl``).
 
 The SRAMs keep their taps by the nominal lead above, and the trim lifts
 any that falls below the floor.
 
-On the release 1.4 candidate's final layout (``runs/release-1.4.rst``) ``make
+On release 1.4's final layout (build F, ``runs/release-1.4.rst``) ``make
 check-clock`` reads:
 
 ======= ========= ==========
 corner  insertion worst pair
         (ns)      (ns)
 ======= ========= ==========
-slow    2.489     0.546
-typical 1.614     0.366
-fast    1.110     0.251
+slow    2.513     0.558
+typical 1.617     0.368
+fast    1.112     0.265
 ======= ========= ==========
 
-At the slow corner the earliest pin is SRAM 1's, and the two pins of the
-worst pair share only the path to the root gate (0.071 ns of pessimism).
-The tree stage delayed four gated branches, and the trim added five
-``sg13g2_buf_1`` before ECO round 1 and none before round 2.
+At the slow corner the worst pair is a lane register early against an
+egress register late, and the two share only the path to the root gate
+(0.071 ns of pessimism). The tree stage delayed four gated branches; the
+trim added five ``sg13g2_buf_1`` before ECO round 1, and before round 2
+took one off and added one a level up.
 
 SRAM pins
 ---------
@@ -297,16 +303,6 @@ sized up within its family. Every other cell stays locked while the stage
 legalizes, the nets of the changed cells are routed again, and antennas
 are repaired as in the rounds (the resized register's scan input, a
 broadcast net, came out at a ratio of 281.7 on Metal3 before they were).
-
-The stage also tries to route every net that has a driver and a load but
-no wire, and lists those that stay so. Three output nets of clock trim
-cells were left without wires in build C. Round 1's incremental router
-routes the nets that change in its own session, and those of a cell that
-moves, while the trim had made these nets in the session before and
-legalization left their cells in place. Neither reconnecting the driver
-nor moving it by one site and back brought them to the router in the load
-stage, so they are still open in the release 1.4 candidate
-(``signoff/pending``).
 
 Repair works on four corners, the kit's slow and fast views and the flow
 scripts' platform copies of the cell views that sign-off reads

@@ -4,9 +4,9 @@ Integration notes
 These notes are for the chip team that places ``mme`` beside the network
 solver and the simulation time base. The ports and their protocol are in
 :doc:`interface`, and the floorplan in :doc:`floorplan`. The figures below
-are those of the release 1.2 database (``runs/release-1.2.rst``), which
-release 1.3 keeps unchanged (``runs/release-1.3.rst``). A rebuilt layout
-changes them, and the views of each build state their own.
+are those of release 1.4's final layout (build F, ``runs/release-1.4.rst``)
+and its views. A rebuilt layout changes them, and the views of each build
+state their own.
 
 Outline and supplies
 --------------------
@@ -26,8 +26,8 @@ is for the chip to keep, since the block has no shape on that layer.
 
 The static drop is limited to 3% per rail for block and chip together.
 Sign-off computes the block's part with the chip's TopMetal2 assumed to
-feed every strap at its crossings. The release 1.2 run measured 0.151% on
-VDD and 0.234% on VSS (2.81 mV). The block therefore takes 0.24%
+feed every strap at its crossings. Release 1.4's run measured 0.159% on
+VDD and 0.251% on VSS (3.01 mV). The block therefore takes 0.26%
 of the 3%, and the chip grid must stay within the rest. The share is to be
 taken again from the record of each later release run.
 
@@ -66,21 +66,21 @@ output the diffusion area of its driver (``ANTENNADIFFAREA``). The figures
 are written as in the kit's cell LEF, with the layer of the pin.
 ``flow/views.tcl`` finds the cells from the nets of the final database and
 takes each cell pin's area from the kit's cell and SRAM LEF. No port net
-reaches an SRAM pin. The routing stage's antenna repair put three diodes
-on ``clk``, which is the only input with a diffusion area. On the release
-1.2 database the figures are:
+reaches an SRAM pin. The routing stage's antenna repair put six diodes
+on ``clk``, which is the only input with a diffusion area. The figures
+are:
 
 ================================================ ============================= ============
 pins                                             cells on the net              area (um2)
 ================================================ ============================= ============
-``s_axis_tdata`` (60 bits), ``s_axis_tlast``,    ``sg13g2_dlygate4sd3_1``      gate 0.1092
+``s_axis_tdata`` (59 bits), ``s_axis_tlast``,    ``sg13g2_dlygate4sd3_1``      gate 0.1092
 ``s_axis_tvalid``, ``scan_in``, ``tbase_step``,
 ``tbase_hold``
-``s_axis_tdata`` (4 bits), ``m_axis_tready``,    ``sg13g2_buf_4``              gate 0.3146
+``s_axis_tdata`` (5 bits), ``m_axis_tready``,    ``sg13g2_buf_4``              gate 0.3146
 ``rst_n``, ``scan_en``
 ``clk``                                          ``sg13g2_slgcp_1``,           gate 0.507,
-                                                 ``sg13g2_dlygate4sd3_1``,     diff 6.0462
-                                                 three ``sg13g2_antennanp``
+                                                 ``sg13g2_dlygate4sd3_1``,     diff 12.0924
+                                                 six ``sg13g2_antennanp``
 ``m_axis_tdata`` (62 bits), ``m_axis_tlast``,    ``sg13g2_buf_4``              diff 1.4136
 ``m_axis_tvalid``, ``s_axis_tready``,
 ``scan_out``
@@ -100,13 +100,13 @@ the sign-off derates of 5% early and late, is:
 ======= ================= ========================================== ===============================
 corner  mean arrival (ns) register nearest the mean, early and late   latest pin, late derate (ns)
 ======= ================= ========================================== ===============================
-slow    2.211             2.058, 2.364                               2.698
-typical 1.416             1.311, 1.520                               1.746
-fast    0.962             0.888, 1.036                               1.214
+slow    2.175             2.021, 2.328                               2.513
+typical 1.399             1.295, 1.502                               1.617
+fast    0.954             0.881, 1.027                               1.112
 ======= ================= ========================================== ===============================
 
 The last column is ``make check-clock`` (limit 2.7 ns, skew with OCV at
-most 0.6 ns, which the slow corner misses at 0.758 ns). The chip's tree must deliver ``clk`` to the solver's and the time
+most 0.6 ns, 0.558 ns at the slow corner). The chip's tree must deliver ``clk`` to the solver's and the time
 base's registers on the block's ports at the block's mean arrival, so the
 block's ``clk`` pin must lead those registers by the mean arrival of each
 corner. A chip tree that differs by some amount moves every port budget
@@ -152,16 +152,15 @@ function mode leaves this slack at the block's ``rst_n`` pin:
 ======= ============= ===========
 corner  netlist (ns)  model (ns)
 ======= ============= ===========
-slow    4.571         4.570
-typical 5.559         5.558
-fast    6.119         6.118
+slow    4.608         4.607
+typical 5.578         5.577
+fast    6.128         6.127
 ======= ============= ===========
 
-These figures come from ``make check-views`` on the release 1.2 database,
-which writes them to ``build/mme/reports/reset_release.txt``, together with
-the same read-back at 0.3 ns and 2.5074 ns on every input (3.997 ns in the
-netlist and the model at the slow corner with 2.5074 ns). A later run
-refreshes that report.
+These figures come from ``make check-views``, which writes them to
+``build/mme/reports/reset_release.txt``, together with the same read-back
+at 0.3 ns and 2.5074 ns on every input (4.033 ns in the netlist and the
+model at the slow corner with 2.5074 ns).
 
 The block's constraints get the mean arrival from the sign-off tool at run
 time, so the hand-off SDC files (``mme_MODE_CORNER.sdc``) carry it as
@@ -169,7 +168,7 @@ numbers, one file for each mode and corner. Each input delay is its
 budget plus the arrival at the register nearest the mean (the late arrival
 for ``-max``, the early one for ``-min``), and each output delay its budget
 less that arrival. For example, the stream inputs at the slow corner have
-``-max`` 5.2636 ns (2.9 + 2.3636) and ``-min`` 2.0577 ns. The header of
+``-max`` 5.2278 ns (2.9 + 2.3278) and ``-min`` 2.0213 ns. The header of
 each file names its generator, the register and both arrivals. The files
 use only standard SDC commands on ports and clocks, so they also constrain
 an instance of the timing model.
@@ -232,10 +231,10 @@ Sign-off reads the copy of the flow scripts' platform instead, whose
 ``sg13g2_stdcell`` files are revision 0.1.3 (dated 13 June 2025). That
 copy's SRAM files state the same revision 1.0.4 and differ from the kit's
 only in the output load limit, which they give as 6.4e-14 in picofarads.
-The flow repairs in both revisions (:doc:`implementation`). On the release
-1.2 database the flow's final report reads setup +0.006 ns at the slow
-corner and hold +0.032 ns at the fast corner, where sign-off reads +0.157
-and +0.061 ns. Both worst paths lie inside the block.
+The flow repairs in both revisions (:doc:`implementation`). The flow's
+final report reads setup +0.014 ns at the slow corner and hold +0.032 ns
+at the fast corner, where sign-off reads +0.149 and +0.059 ns. Both worst
+paths lie inside the block.
 
 Timing models
 -------------
@@ -274,7 +273,7 @@ The arcs are made as follows:
   No factor on a check arc can stand in for them, because the arc is the
   data delay less the clock insertion, so the checks are timed with the
   derates in place. At the slow corner and zero slew this raises the setup
-  arcs by 0.127 to 0.254 ns and the hold arcs by 0.122 to 0.158 ns.
+  arcs by 0.131 to 0.250 ns and the hold arcs by 0.124 to 0.155 ns.
 * The clock-to-output and clock tree arcs are nominal. The chip must
   derate them as cell delays of the block's instance, 1.05 late and 0.95
   early (a global ``set_timing_derate -cell_delay`` does so), and must set
@@ -288,7 +287,7 @@ The arcs are made as follows:
   0.01 pF. The early model therefore has the load dependence of the latest
   path.
 * The ``rst_n`` arc is a setup arc, the reset's delay to the synchronizer
-  flops plus their recovery time (0.326 ns at the slow corner and zero
+  flops plus their recovery time (0.325 ns at the slow corner and zero
   slew), without the block's clock insertion. The chip must time it, as the
   hand-off SDC does, with a max delay that ignores clock latency. It has no
   hold arc.
@@ -303,16 +302,15 @@ The arcs are made as follows:
 
 ``make check-views`` reads each pair with the hand-off SDC as it stands
 and holds it to the netlist, read with its SPEF and the same SDC, at the
-ports. The largest differences of the model from the netlist on the
-release 1.2 database are (worst input and output setup and hold, and the
-reset release, in ps):
+ports. The largest differences of the model from the netlist are (worst
+input and output setup and hold, and the reset release, in ps):
 
 ======= ================= ======================= =========================
 corner  hand-off SDC      every input at 0.3 ns   every input at 2.5074 ns
 ======= ================= ======================= =========================
-slow    -14.9 to +17.8    -3.4 to +3.7            -0.3 to +0.3
-typical -12.5 to +14.0    -2.3 to +2.6            -0.4 to +0.4
-fast    -9.0 to +9.9      -1.6 to +1.9            -0.3 to +0.4
+slow    -17.5 to +22.4    -3.4 to +3.7            -0.3 to +0.5
+typical -14.3 to +16.6    -2.4 to +2.6            -0.3 to +0.3
+fast    -10.1 to +11.4    -1.7 to +1.8            -0.4 to +0.4
 ======= ================= ======================= =========================
 
 The check allows 50 ps. With the hand-off SDC's driving cells the
@@ -320,7 +318,7 @@ difference is larger than at a set transition. The arcs are characterized
 with an ideal ramp on ``clk``, while the driving cell sees the block's RC
 wire in the netlist and the model's lumped pin capacitance in the model.
 At the slow corner the model then reads the output ``m_axis_tdata[4]``
-18 ps later than the netlist for hold, and setup and hold move by about as
+22 ps later than the netlist for hold, and setup and hold move by about as
 much in opposite directions.
 
 Rebuilding and checks

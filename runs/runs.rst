@@ -68,7 +68,9 @@ release, sign-off              d4ca819 sign-off  +0.055   0.00     0.061  0     
 1.4 build C, kit view          84c7e79 GRT       -0.382   -10.07   -0.042 0        -    -          ``release-1.4.rst``
 1.4 build C, kit view          84c7e79 route     -0.224   -2.86    -0.011 0        0    -          ``release-1.4.rst``
 1.4 build C, kit view, ECO 4   e05ee97 ECO       +0.015   0.00     0.032  0        0    -          ``release-1.4.rst``
-1.4 candidate (build C)        3565af3 sign-off  +0.149   0.00     0.059  0        -    -          ``release-1.4.rst``
+1.4 build C, sign-off (FAIL)   3565af3 sign-off  +0.149   0.00     0.059  0        -    -          ``release-1.4.rst``
+1.4 build F, kit view, ECO 4   e6aace0 ECO       +0.014   0.00     0.032  0        0    -          ``release-1.4.rst``
+1.4 release (build F)          3d8924b sign-off  +0.149   0.00     0.059  0        0    840,183    ``release-1.4.rst``
 ============================== ======= ========= ======== ======== ====== ======== ==== ========== =========================
 
 Rows marked (flow) were run while the RTL was still changing, on the
