@@ -13,41 +13,31 @@ The block is flat, on IHP SG13G2, at 137 MHz (7.30 ns).
 
 ![Routed block](runs/final.png)
 
-The picture (`make picture-final`) shows the layout of the release 1.4
-candidate (build C), with the
-units in separate colours and the fill in grey: the SRAM stack in three
-facing pairs on the east side, the lanes, solver and mechanics west of it,
-and the stream pins on the west edge.
+The picture (`make picture-final`) shows the final layout of release 1.4
+(build F), with the units in separate colours and the fill in grey: the
+SRAM stack in three facing pairs on the east side, the lanes, solver and
+mechanics west of it, and the stream pins on the west edge.
 
 ## Status
 
-Release 1.3, commit 5bf362b (`runs/release-1.3.rst`), is the signed-off
-release, and the figures below are from its release run unless a row says
-otherwise. Its layout is release 1.2's. It ended in `SIGNOFF PASS mme: 29
-passed`, and `make check-clock` fails on its skew with OCV, 0.758 ns
-against 0.6 ns at the slow corner.
-
-The flow at the head of this repository (commit 3565af3 and the documents
-after it) is the release 1.4 candidate (`runs/release-1.4.rst`). It meets
-the skew limit with OCV: on its clean build (build C) `make check-clock`
-reads insertion 2.489 ns and a worst pair of clock pins of 0.546 ns at
-the slow corner (typical 1.614 and 0.366 ns, fast 1.110 and 0.251 ns),
-against 2.7 and 0.6 ns. The tree stage gives each SRAM tap a buffer of its own,
-delays the earliest gated branches and hangs the spare flops on the
-nearest register leaf with room, and a clock trim on the extracted wires
-starts ECO rounds 1 and 2. Its sign-off fails: three output nets of trim
-cells are left without wires, and sign-off's parasitics, routing and LVS
-checks fail on them, and on nothing else. They are listed in
-`signoff/pending` (rows `mme:parasitics`, `mme:routing`, `mme:lvs`), so
-that sign-off of that layout counts them as listed misses; it has not been
-run with those rows. Its sign-off ended in `SIGNOFF FAIL mme (not signed
-off): 26 passed; failed: routing, lvs, parasitics`, with slow setup
-+0.149 ns, fast hold +0.059 ns and 39.56 mW in sign-off's view.
+Release 1.4, commit 15d3de7 (`runs/release-1.4.rst`), is the signed-off
+release, and the figures below are from its release build (build F:
+layout and sign-off at commit 3d8924b, release bars at 15d3de7) unless a
+row says otherwise. Its flow is that of commit e6aace0; later commits
+change only documents, the pending list and the sign-off record. Its
+sign-off ended in `SIGNOFF PASS mme: 29 passed` and `signoff run
+--release` in `SIGNOFF PASS mme: 30 passed`, and `make check-clock`
+reads insertion 2.513 ns and a worst pair of clock pins of 0.558 ns at
+the slow corner (typical 1.617 and 0.368 ns, fast 1.112 and 0.265 ns),
+against 2.7 and 0.6 ns. `signoff/pending` is empty.
 
 Earlier releases stay buildable from their commits, each by `git checkout`
 and `make signoff` in an empty build folder at 8 threads:
 
-* release 1.3, commit 5bf362b;
+* release 1.3, commit 5bf362b (`runs/release-1.3.rst`), whose layout is
+  release 1.2's. Its `make check-clock` fails on its skew with OCV,
+  0.758 ns against 0.6 ns at the slow corner, a listed miss of that
+  release;
 * release 1.2, commit 56cd2df;
 * release 1.1, commit cbd232a (`runs/release-1.1.rst`). Start make with a
   minimal environment, as `.ci/run` does (for example `env -i PATH="$PATH"
@@ -59,6 +49,12 @@ and `make signoff` in an empty build folder at 8 threads:
   that release;
 * release 1.0, commit d4ca819 (`runs/release-1.0.rst`), in the same way.
 
+`flow/retired/eco_load_unrouted.tcl` is not part of the build or of CI. It
+is the part of the load stage that ran at commit 3565af3 (in
+`flow/eco_load.tcl`) and tried to route nets without wire by moving their
+drivers; the ECO rounds now make the clock trim's nets again in their own
+session, and the release layout does not need it.
+
 Closed:
 
 * bit-exact RTL against the Tcl model on all twelve bench runs, on the RTL
@@ -66,37 +62,37 @@ Closed:
   of two-cycle resets from random start states, in mid-traffic and at every
   cycle of a step;
 * throughput and latency targets, measured by the bench;
-* power on the workload 40.38 mW (clock 15.18, sequential 13.44,
-  combinational 9.81, SRAMs 1.94) against the goal of 43.2 mW; the spare
-  cells cost about 1.26 mW of the 1.30 mW over release 1.1;
+* power on the workload 39.56 mW (clock 14.54, sequential 13.32,
+  combinational 9.76, SRAMs 1.94) against the goal of 43.2 mW;
 * coverage (100% of lines and branches) and mutants (28 of 30 and 19 of
   20); two of the three surviving mutants are proved equivalent at the
   ports (`make check-mutants`);
 * equivalence of the final netlist with the synthesized one and with the
   RTL, structure, crossings;
 * setup and hold at every corner in both modes, in sign-off's view (slow
-  setup +0.157 ns, fast hold +0.061 ns) and in the flow's own report with
-  the kit's installed Liberty (slow setup +0.006 ns, fast hold +0.032 ns);
+  setup +0.149 ns, fast hold +0.059 ns) and in the flow's own report with
+  the kit's installed Liberty (slow setup +0.014 ns, fast hold +0.032 ns);
   slew, load and fanout, with no net over the ECO's own 2.0 ns bound;
 * placement, macros, power grid, routing (no open, short or rule
-  violation), antennas, LVS and DRC with the kit's decks, and static IR
-  drop (0.23%);
-* clocks, constraints and exceptions in both modes; clock insertion with
-  OCV at every corner, and skew with OCV at the typical and fast corners,
-  by `make check-clock` (the candidate at the head meets skew at every
-  corner too);
+  violation; every ECO round and the load stage stop on a net without
+  wire), antennas, LVS and DRC with the kit's decks, and static IR drop
+  (0.25%);
+* clocks, constraints and exceptions in both modes; clock insertion and
+  skew with OCV at every corner, by `make check-clock`;
 * the floorplan, keep-outs, pin sides, SRAM orientation, routing layers and
   eight scan chains on the placed and on the final layout (`make
   check-floorplan`, `make check-floorplan-final`);
-* repeatable layout: two clean builds equal at every stage and in every
-  sign-off figure, with `make compare-builds-bad` seen to reject one moved
-  cell;
+* repeatable layout: a clean build of commit 3d8924b (the release's flow)
+  from an empty folder (build G), equal to the release build at all 18
+  fingerprinted stages and in all 85 sign-off figures, whose sign-off at
+  commit 87506f4 ends in `SIGNOFF PASS mme: 30 passed`, with `make
+  compare-builds-bad` seen to reject one moved cell;
 * hand-off views: a late and an early timing model per corner with slew
   tables, held to the netlist within 50 ps at every corner and at 0.3 and
   2.5074 ns of input slew, with the `rst_n` release timed as the hand-off
   SDC does; the netlist and SPEF read back against the final report within
   1 ps; the views' pins, supply pins and antenna figures;
-* 430 spare cells in 43 groups, every register within 211.3 um of a spare
+* 430 spare cells in 43 groups, every register within 209.4 um of a spare
   of each kind (`make report-spares`);
 * the scan flush through all eight chains with every functional input
   toggling, the four-state reset run, nothing on TopMetal2, each project
@@ -105,14 +101,10 @@ Closed:
 
 Open and known weaknesses:
 
-* release 1.3's clock skew with OCV at the slow corner, 0.758 ns against
-  0.6 ns (`signoff/pending`, row `clock_skew_ocv`), which the candidate at
-  the head meets; the candidate's sign-off fails on three unrouted trim
-  nets (row `mme:parasitics`, `runs/release-1.4.rst`);
 * the third surviving mutant (`predictor_finish` machine bit) is
   equivalent only under a timing lemma that PDR left undecided
-  (`doc/verification.rst`); `make check-mutants` fails for it alone (at
-  this release: 1,200 s, frame 39, on the unchanged RTL);
+  (`doc/verification.rst`); `make check-mutants` fails for it alone (on
+  the RTL of this release: 1,200 s, frame 39);
 * the lane array is not placed in its own region: three region layouts
   lost timing and overflowed global routing (`runs/lane-region.rst`);
 * the timing models' clock-to-output arcs are nominal and must be derated
@@ -121,14 +113,18 @@ Open and known weaknesses:
   check-views`, and the chip must time `rst_n` with a max delay that
   ignores clock latency (`doc/integration.rst`); the LEF's antenna figures
   leave out the block's own wire from each pin;
-* at the head, most spare flops hang on gated leaves, so a fix that uses one of them
+* most spare flops hang on gated leaves, so a fix that uses one of them
   for another unit must move its clock to a leaf of that unit's branch; a
   fix that uses a spare must first clear its dont_touch; the distance rule
   comes from placement estimates on release 1.1's slack
   (`doc/floorplan.rst`);
-* at the head, the clock trim lifts branches by whole `sg13g2_buf_1` cells, counted at
-  0.20 ns late and 0.13 ns early a cell; the ECO rounds after round 2 do
-  not trim, and only the final `make check-clock` reads their effect;
+* the clock trim lifts branches by whole `sg13g2_buf_1` cells, counted at
+  0.20 ns late and 0.13 ns early a cell, and reads its own new nets
+  without wires; the ECO rounds after round 2 do not trim, and only the
+  final `make check-clock` reads their effect. The slow corner's worst
+  pair, 0.558 ns, leaves 42 ps to the limit;
+* the diode round (ECO round 5) does not check load limits after its
+  diodes; the load stage after it does, and routes only what it resizes;
 * the flow's scripts were read, not tested, for unordered iteration, and
   the environment was varied only on the tree stage;
 * the shift-mode scan port budgets are the project's choice, not the
@@ -137,20 +133,20 @@ Open and known weaknesses:
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.157 ns (sign-off), +0.006 ns (kit's Liberty) | `runs/release-1.3.rst` |
-| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.061 ns, slow +0.168 ns (sign-off); fast +0.032 ns, slow +0.123 ns (kit's Liberty) | `runs/release-1.3.rst` |
-| power on the workload, typical corner | <= 43.2 mW (goal) | 40.38 mW (release 1.1: 39.08) | `runs/release-1.3.rst` |
+| clock period, slow corner | 7.30 ns, WNS >= 0 at sign-off | setup +0.149 ns (sign-off), +0.014 ns (kit's Liberty) | `runs/release-1.4.rst` |
+| hold, fast and slow corners | >= 0 with 50 ps uncertainty | fast +0.059 ns, slow +0.226 ns (sign-off); fast +0.032 ns, slow +0.191 ns (kit's Liberty) | `runs/release-1.4.rst` |
+| power on the workload, typical corner | <= 43.2 mW (goal) | 39.56 mW (release 1.3: 40.38) | `runs/release-1.4.rst` |
 | nine-phase step, the two machines' steps alternating back to back | <= 48 cycles per machine step | 45.0 | bench `workload` |
 | six-phase step, the two machines' steps alternating back to back | <= 24 cycles per machine step | 19.5 | bench `workload` |
 | voltage-in to current-out latency | <= 58 cycles | 58 (worst step, six- and nine-phase steps mixed; no committed bench case reaches it), 57 on the workload | specification, Acceptance; bench `workload` |
 | both nine-phase results inside one step | last result beat < 137 cycles after the edge that samples `tbase_step` high, the first header offered from that edge | 101 | bench `paced_pair` |
 | held run against unheld run | equal word for word | equal, also in cycle timing | bench `workload` with hold |
-| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), 1.15 times the limit's 31,000 against sign-off's bar of 1.5; planned size now 38,000; 48,504 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
-| utilization at the start | 53% | 53.0% at the floorplan, 59.3% routed | `doc/floorplan.rst` |
+| standard cells | about 31,000 planned | 35,732 synthesized (34,282 logic), 1.15 times the limit's 31,000 against sign-off's bar of 1.5; planned size now 38,000; 48,423 placed with scan, spares, tree and repair | `doc/spec.rst`, Size |
+| utilization at the start | 53% | 53.0% at the floorplan, 58.9% routed | `doc/floorplan.rst` |
 | core and die | about 1.5:1 | core 1886.88 x 1258.74 um, die 1907.04 x 1281.42 um | `doc/floorplan.rst` |
-| clock insertion, skew, with OCV | <= 2.7 ns, <= 0.6 ns at the slow corner | release 1.3: slow 2.698 ns, 0.758 ns (miss); typical 1.746, 0.507; fast 1.214, 0.380. Candidate (build C): slow 2.489, 0.546; typical 1.614, 0.366; fast 1.110, 0.251 | `make check-clock`, `runs/release-1.4.rst` |
-| static IR drop | <= 3% per rail | 0.23% | `runs/release-1.3.rst` |
-| sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS, 29 checks, record equal to release 1.2's; `make signoff` fails for `check-clock` alone (skew with OCV). Candidate: parasitics, routing and LVS fail on three open trim nets | `runs/release-1.3.rst`, `runs/release-1.4.rst` |
+| clock insertion, skew, with OCV | <= 2.7 ns, <= 0.6 ns at the slow corner | slow 2.513 ns, 0.558 ns; typical 1.617, 0.368; fast 1.112, 0.265 (release 1.3: slow 2.698, 0.758, a miss) | `make check-clock`, `runs/release-1.4.rst` |
+| static IR drop | <= 3% per rail | 0.25% | `runs/release-1.4.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `signoff run --release`: SIGNOFF PASS, 30 checks, record 18 of 18 equal; `make signoff` exit 0, every project check and negative run passing | `runs/release-1.4.rst` |
 
 ## Hand-off views
 
@@ -178,8 +174,8 @@ Open and known weaknesses:
 | `tests/cases/` | generated test cases (input and expected egress streams) |
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement and the back-end stages |
-| `signoff/` | sign-off configuration, the locked limits, and `pending` with the open items (`clock_skew_ocv`, `mme:parasitics`) |
+| `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement and the back-end stages; `flow/retired/` holds a script that the flow no longer runs |
+| `signoff/` | sign-off configuration, the locked limits, and `pending` for the open items (empty at this release) |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
